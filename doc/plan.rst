@@ -1,0 +1,154 @@
+Edge validator implementation plan
+==================================
+
+The edge validator sits between the accelerator's roadmap builder and its graph search engine. It takes roadmap edges of a seven-joint arm, samples each edge, places the arm's collision spheres for every sample and looks each sphere up in a 32x32x32 grid of distances. One result per edge leaves the block. It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), as a top level ``edge_validator`` with four hardened copies ``u_lane0`` to ``u_lane3`` of one partition, ``lane``. The ports, registers and arithmetic are specified in the Edge validator interface note. This note gives the pipeline, the clocking, the floorplan, and the derivation of the main sizes and margins.
+
+Data flow
+---------
+
+An edge enters through ``edge_ingress`` and waits in ``edge_queue``, a 64-entry queue in one 64x256 macro. The ingress port registers, its skid buffer and the wake logic run on the ungated clock, so an edge that arrives while the block sleeps is taken and wakes it.
+
+``sample_scheduler`` takes one edge at a time from the queue, gives it a 4-bit edge tag and reserves a place in the result buffer. It walks the samples in bisection order, interpolates the seven joint angles with one multiplier per joint, and hands each pose to a lane with a free pose slot. Each hand-off carries the pose tag (edge tag and sample index), which travels with the pose's frames and lookups.
+
+``kinematics_engine`` turns each pose into seven link frames. One link takes four pipeline cycles, so the engine interleaves up to four poses, one per lane, and puts out about one frame a cycle. It reads sine and cosine of one angle per cycle from the quarter-wave table (256x32 macro). ``frame_broadcast`` drives each frame onto a shared bus of 192 data bits with link, slot and tag, and a valid bit per lane, registered once more above each lane.
+
+Each lane writes the frames into its three frame memories and runs its poses in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - issue
+     - ``pose_control``
+     - picks the next sphere pair of the current link, reads both sphere words (two 64x64 memories, sphere i in memory i mod 2 at word i/2) and the link's frame (three 64x64 memories, word {slot, link})
+   * - transform
+     - ``sphere_transform``
+     - world centre R c + t in three stages: partial products to carry-save form, the three products and t together, the final add
+   * - grid address
+     - ``grid_address``
+     - clamp and split each coordinate, and form each parity class's macro, word address and byte index
+   * - grant
+     - ``bank_grant``
+     - the older lookup always proceeds, the younger one when it needs none of the older one's eight macros; the grant drives the 16 macro addresses in the same cycle
+   * - read
+     - ``grid_bank`` (16)
+     - one 256x64 macro each, with the granted lookup's byte selected at the macro
+   * - interpolate
+     - ``trilinear_interpolator``
+     - 4, 2 and 1 linear interpolations, one level a stage
+   * - check
+     - ``clearance_check``
+     - clearance, least clearance and the first negative clearance of the pose
+
+A conflict stalls nothing ahead of the grant. A queue in front of ``bank_grant`` absorbs the lost cycle, and ``pose_control`` issues against credits that count every lookup between issue and grant, so the queue is at least as deep as that loop.
+
+``result_collector`` keeps one entry per edge tag. It counts the poses handed out and the records returned, keeps the least clearance, and on the first collided record sends a cancel of that tag to every lane, the engine and the scheduler. An edge completes once all its handed-out poses have returned a record. Its result then goes into ``result_buffer`` (256x32 macro, two words a result), its tag is freed, and a release of the tag goes to the lanes. ``result_egress`` sends the buffer's results in completion order.
+
+``config_registers`` is the AXI4-Lite slave on ``cfg_clk``. It holds the configuration, writes the sine table at the top and the sphere model into all four lanes, and keeps a write waiting until the core has no edge in flight. ``grid_loader`` broadcasts each grid beat to all four lanes at once.
+
+Cancel path
+~~~~~~~~~~~
+
+A collision in any lane must stop every lane's remaining poses of that edge within seven cycles, crossing the hierarchy twice. We register once on each side of each crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - ``clearance_check`` sees the negative clearance
+   * - 1
+     - lane output port
+   * - 2
+     - top capture above the lane
+   * - 3
+     - ``result_collector`` compares the tag and forms the cancel
+   * - 4
+     - lane input port
+   * - 5
+     - ``pose_control`` issues no more lookups of that edge
+
+Cycles 6 and 7 are spare for a repeater register if the strip needs one. Assertions in the lane and in the top hold each half of the path.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A 64-sphere arm with even counts per link takes 32 issue cycles a pose at two spheres a cycle. Four lanes then finish a pose every 8 cycles, which is the target. The engine needs 7 frames a pose, and at one frame a cycle gives 7 cycles a pose, so it keeps ahead. The table is read once per link step, one read a cycle.
+
+Pose slots
+~~~~~~~~~~
+
+With two slots a lane, the credit of a freed slot reaches the scheduler 2 cycles later and the engine puts out link 6 of the next-but-one pose about 32 cycles after that, so a lane would wait 4 to 7 cycles every pose (9 to 9.75 cycles a pose for the block). Four slots a lane, with a valid bit per link so that a pose starts once its link 0 frame is written, hide the engine's latency.
+
+Edge tags and the result buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most 16 poses are held in the lanes (four slots in each of four lanes). With one-sample edges each of them can belong to a different edge, so 16 tags (4 bits) keep the lanes full. The result buffer holds 128 results, and an edge starts only once a place is reserved for its result, so the buffer never overflows however long ``m_result_tready`` stays low.
+
+Sphere storage
+~~~~~~~~~~~~~~
+
+Spheres are stored densely, sphere i in memory i mod 2 at word i/2, with a read address per memory. A pair of two consecutive spheres of one link then always reads one word of each memory. A 128-sphere model with odd counts (19, 19, 18, 18, 18, 18, 18) fits in 64 words of each memory, where storing a pair per word would need 65.
+
+Bank choice and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trilinear lookup needs one voxel of each of the eight parity classes. Within a class, one bit of the word index chooses between the class's two macros, and we take Z[0] (bit 1 of the voxel's z). The four classes of one z parity then share one bank bit, so two lookups miss each other only when both of their bank bits differ. Spheres that are close together in z share a bank, so the conflict rate depends on the arm's shape.
+
+Resets
+~~~~~~
+
+Each reset must be held low for at least 16 core cycles. The synchronizer takes 2 cycles to assert, the top registers the core reset once more before each lane, every register clears on the first clock edge that sees its reset (every clock gate is held open during a reset), and the ``cfg_clk`` domain needs a ``cfg_clk`` edge, which comes every second core cycle. That is 6 cycles, and we specify 16 to leave room for a repeater on the reset to the lanes and for the sender's own reset timing.
+
+Arithmetic and error bounds
+---------------------------
+
+All formats and operations are specified bit-exactly in the interface note, and the reference model follows them. Against exact real arithmetic:
+
+- The table is indexed at 1/1024 turn, so a joint angle is taken to within 1/2048 turn (0.18 degrees). Sine and cosine are then within 0.0031 of the exact value, and the table's own rounding adds 0.00003.
+- Each ``rnd14`` rounds to within half a unit. Seven links add at most about 2 LU of rounding to an origin, and a rotation term drifts by at most 7 units of 2^-14.
+- The angle error dominates: at a lever arm of L voxels, each joint moves a sphere by up to 0.0031 L voxels. For a reach of 16 voxels that is 0.05 voxel a joint and 0.35 voxel for seven joints in the worst alignment. Sphere radii should carry that margin.
+- The grid holds distances in steps of 1/16 voxel. The interpolation truncates at each of its two lower levels and when converting to LU, which loses less than 1 LU in all.
+- Coordinates are clamped to the grid (0 to 7935 LU), so a sphere beyond the grid reads the distance at the nearest face. Obstacles outside the grid are not seen.
+
+Clocks
+------
+
+The block has one clock pin, ``clk``. Its tree runs from the pin through the block-level gate (closed when the block is idle), the lane gate inside each lane and the unit gates that synthesis infers from register enables. The port registers and the wake logic stay on the ungated root.
+
+``cfg_clk`` is the output of a clock gate on the ungated root, enabled by the registered inverse of ``cfg_phase``. Since ``cfg_phase`` is high in the core cycle before each edge of the system's 500 MHz clock, the registered inverse is high in exactly the cycle that ends at that edge, and the gate passes it. Every ``cfg_clk`` edge is a ``clk`` edge, so paths between the two domains are timed as synchronous paths in one core period and need no synchronizer. The SDC defines ``cfg_clk`` as a generated clock divided by 2 on the gate's output. In shift mode ``scan_en`` opens every gate and every register shifts on ``scan_clk`` (10 ns on the same pin).
+
+Insertion budget, from the clock pin to every flop and macro: at most 595 ps for ``clk`` and 715 ps for ``cfg_clk``, with skew within 100 ps. We plan about 260 ps from the pin to the lane clock pins on a wide M6 trunk along the strip, and about 320 ps from a lane pin to its sinks on a wide M5 and M6 spine down the lane's centre, with low-threshold clock cells. The top's own registers are balanced to the lanes' mean arrival.
+
+Port budgets count from the mean clock arrival at the block's registers, since the neighbours balance their trees to the same insertion. The SDC writes them with ``at_mean_arrival``, and the integration notes state the assumption.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's macros take 12,400 um2: sixteen 256x64 grid macros of 16.72 x 42.0 um and five 64x64 register files of 8.36 x 28.0 um. With about 6,000 um2 of cells, 52% utilization gives a core of about 35,400 um2, which at 1:1.2 is about 172 um wide by 206 um tall. All lane pins are on the north edge. The frame and sphere memories sit near the north edge beside the transform logic. The grid macros stand in four columns of four in the southern part, each column's pin edge facing one of two logic channels, and each channel holds one lookup pipe's read logic. The lane routes on M1 to M6 and its supply pins are on M6.
+
+Top
+~~~
+
+The four lanes stand in one row with 12 um channels between them (4 x 172 + 3 x 12 = 724 um), under a strip about 52 um tall along the north edge for the top's logic and its three macros. The strip must hold the 46.8 um queue macro and the 42 um table and buffer macros with their pin edges vertical. The die is about 736 um by 276 um. The edge and grid ports sit at the west end of the strip's edge, the result port at its east end, and AXI4-Lite, clock and test on the north edge. The queue and grid loader are at the west end, the scheduler and kinematics engine in the middle, so the broadcast reaches each lane within about 370 um, and the result path and buffer at the east end. The top routes on M1 to M7, with M7 crossing the lanes.
+
+Power
+~~~~~
+
+The lanes' grid ends on M6. The top adds M7 straps over everything and an M8 and M9 mesh aligned to the bumps (50 um pitch, VDD and VSS alternating, over the whole block), which feed the IR analysis as source points. The 3% static drop at 1.25 times full load is split 2.25% to the top and 0.75% to a lane, since the two drops add. Sign-off analyses at the workload's own power, so its limits are 1.8% and 0.6% at 1.0 times.
+
+With the grid loaded and the queue empty, the block-level and lane gates are closed and no macro is enabled. Only the port registers, the wake logic and the configuration registers are clocked, which keeps idle power within 15% of full load. With one lane busy, only that lane's gate is open besides the top's.
+
+Verification
+------------
+
+The reference model (``model/edge_validator_model.py``) computes every edge's verdict, colliding samples and least clearance bit-exactly from the interface note. It also writes the test cases under ``tests/cases``, which the self-checking testbench ``edge_validator_tb`` reads. The testbench was written from the interface note and not from the RTL. Its workload run is a sustained batch of collision-free edges with a 64-sphere arm whose pairs never share a grid macro, and prints ``FIGURE cycles_per_pose``.

@@ -1,0 +1,58 @@
+include = "signoff/edge_validator.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/edge_validator/1_synth.v"
+odb = "build/edge_validator/6_final.odb"
+gds = "build/edge_validator/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/edge_validator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edge_validator_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "lane"
+lef = "build/lane/lane.lef"
+gds = "build/lane/6_final.gds"
+lib = { slow = "build/lane/lane_slow.lib", fast = "build/lane/lane_fast.lib", typical = "build/lane/lane_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously at the pins and reach the logic only through two-flop synchronizers"
+
+# POWER
+[power]
+workload = "test=workload"
