@@ -1,0 +1,43 @@
+# FLOORPLAN
+# Four lanes in a row with 12 um channels, and a strip for the top's logic and memories 12 um above them.
+# Lane origins sit on a 0.432 um grid, so the lanes' pins land on the top's M5 tracks and cell sites.
+set die_area {0 0 736.2 276.0}
+set core_area {1.08 1.08 735.12 274.92}
+set lane_west 6.048
+set lane_south 4.32
+set lane_pitch 184.032
+set strip_gap 12.0
+set utilization_target {}
+set utilization_tolerance 5.0
+set macro_halo 2.0
+
+# Ports west of the strip's logic stay clear of the edge queue, whose obstruction covers M1 to M4.
+set port_band 36.0
+
+# PINS
+set pin_layer M5
+set pin_sides {
+  s_edge_* west
+  s_grid_* west
+  m_result_* east
+  * north
+}
+
+# POWER GRID
+# The bumps are 50 um apart, VDD and VSS alternating, so each mesh layer has a strap pair every 100 um.
+set bump_pitch 50.0
+set bump_offset 25.0
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+# Four chains of the top's own and four in each lane
+set scan_chains 20
