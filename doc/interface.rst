@@ -135,6 +135,8 @@ Special counts:
 - N = 0: no sample is checked, and the result is collision-free with clearance 32767 (0x7FFF).
 - N from 33 to 63: no sample is checked, and the result has verdict 2 (invalid count), sample 0 and clearance 0.
 
+A sample with no spheres (every LINK_SPHERES zero) is collision-free with clearance 32767.
+
 Result
 ------
 
@@ -158,7 +160,7 @@ Result
    * - 63:48
      - zero
 
-Results leave in the order in which edges complete, which is not always the order in which they arrived. Where several samples of one edge collide, the block reports one of them, and which one depends on the lanes' timing. Any colliding sample of the edge, with its own first negative clearance, is a correct result. The block holds at most 16 edges in flight and 128 results in its buffer, and starts an edge only when a buffer place is free for its result, so a result is never lost while ``m_result_tready`` is low.
+Results leave in the order in which edges complete, at most one every three cycles, which is not always the order in which they arrived. Where several samples of one edge collide, the block reports one of them, and which one depends on the lanes' timing. Any colliding sample of the edge, with its own first negative clearance, is a correct result. The block holds at most 16 edges in flight and 128 results in its buffer, and starts an edge only when a buffer place is free for its result, so a result is never lost while ``m_result_tready`` is low.
 
 Kinematics
 ----------
@@ -181,7 +183,7 @@ Spheres
 
 A sphere is one 64-bit word: centre x in bits 15:0, y in 31:16 and z in 47:32 (signed LU, in its link's frame), radius in bits 62:48, and bit 63 reserved (written as zero, ignored). The model holds up to 128 spheres. Link j has ``LINK_SPHERES[j]`` of them, stored densely in link order, so link 0 takes spheres 0 to count0 - 1 and so on. A sphere's place in the world is ``w_r = t_r + rnd14(R[r][0]*cx + R[r][1]*cy + R[r][2]*cz)`` for r = x, y, z, with frame j of its link.
 
-Sphere order is link order, and within a link, storage order. Each lane checks the spheres of a sample two at a time: a pair is two consecutive spheres of one link, and a link with an odd count ends with a single sphere.
+Sphere order is link order, and within a link, storage order. Each lane checks one sphere of a sample a cycle (``SPHERES_PER_CYCLE`` = 1), so a 64-sphere sample takes 64 cycles in a lane and the four lanes finish a sample every 16 cycles. With ``SPHERES_PER_CYCLE`` = 2 a lane takes the spheres two at a time: a pair is two consecutive spheres of one link, and a link with an odd count ends with a single sphere.
 
 Clearance
 ---------
@@ -226,7 +228,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Reads and writ
    * - 0x008
      - EDGE_COUNT
      - ro
-     - edges accepted since the core reset, wrapping
+     - transfers on ``s_edge`` since the core reset, wrapping
    * - 0x00C
      - RESULT_COUNT
      - ro
@@ -264,14 +266,14 @@ Addresses are byte addresses, and every register is 32 bits wide. Reads and writ
      - wo
      - bits 63:32 of sphere i (z, radius); reads return zero
 
-All registers reset to zero.
+All registers reset to zero, and bits outside a register's fields read as zero.
 
 Writes and edges
 ~~~~~~~~~~~~~~~~
 
-The core works from its own copy of the configuration, which it takes only while no edge is in flight. A write therefore waits until the core is out of reset and has no edge in flight, and is answered on B once it has taken effect. A waiting write stops new edges from starting, as a waiting grid beat does, so it is answered after the edges in flight finish, however busy the edge port is. Reads never wait. The AXI4-Lite slave takes one write and one read at a time: AWREADY and WREADY fall after a write's address and data until its response is accepted. Address and data may arrive in either order or together.
+The core works from its own copy of the configuration, which it takes only while no edge is in flight. An edge transferred after a write's address and data were accepted uses the written value, and one transferred earlier may use either the old or the new value. A write therefore waits until the core is out of reset and has no edge in flight, and is answered on B once it has taken effect. A waiting write stops new edges from starting, as a waiting grid beat does, so it is answered after the edges in flight finish, however busy the edge port is. Reads never wait. The AXI4-Lite slave takes one write and one read at a time: AWREADY and WREADY fall after a write's address and data until its response is accepted. Address and data may arrive in either order or together.
 
-An edge starts only while ENABLE is set, GRID_VALID is set and MODEL_ERROR is clear. Edges that cannot start wait in the edge queue, which holds 64, and ``s_edge_tready`` falls when it is full.
+An edge starts only while ENABLE is set, GRID_VALID is set and MODEL_ERROR is clear. Edges that cannot start wait in the edge queue. With the port's registers it holds 67 descriptors, and ``s_edge_tready`` falls when all are full. Every write waits as above, writes of CONTROL and of unused addresses included.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -282,7 +284,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - two lookups of one lane need the same grid macro
-     - the earlier sphere's lookup goes first and the later one waits a cycle; results are not affected
+     - only with ``SPHERES_PER_CYCLE`` = 2: the earlier sphere's lookup goes first and the later one waits a cycle; results are not affected
    * - a grid beat against edges in flight
      - started edges finish on the old grid; no edge starts until the load ends
    * - a configuration write (registers, sine table, sphere model) against edges in flight
@@ -312,11 +314,11 @@ Both resets are asserted asynchronously at the pins and act after two ``clk`` cy
      - every other configuration register, the sine table, the sphere model and the grid contents; GRID_VALID, unless a load was under way, in which case the grid stays invalid
    * - ``cfg_rst_n`` alone
      - every configuration register including ENABLE, GRID_VALID and GRID_ERROR, and the AXI4-Lite state (a waiting write is dropped without a response)
-     - the core's copy of the configuration: edges in flight finish with it, and no new edge starts until ENABLE is set again
+     - the core's copy of the configuration (edges in flight finish with it, and no new edge starts until ENABLE is set again), the sine table, the sphere model and the grid contents
    * - both
      - all of the above
 
-No port accepts a transfer while the logic behind it is in reset: ``s_edge_tready``, ``s_grid_tready`` and ``m_result_tvalid`` are low from the second cycle after ``rst_n`` falls until the second cycle after it rises, and the AXI4-Lite ready and valid outputs are low in the same window of ``cfg_rst_n``. A write that waits for the core when ``rst_n`` falls goes ahead once the core is out of reset. After a core reset the grid loader expects the first beat of a new load, so a load that was cut by the reset and then resumed by the sender is seen as broken (GRID_ERROR), and the grid stays invalid until a complete load.
+No port accepts a transfer while the logic behind it is in reset: ``s_edge_tready``, ``s_grid_tready`` and ``m_result_tvalid`` are low while the synchronized core reset is active, at least from the second cycle after ``rst_n`` falls to the first cycle after it rises (the cycle in which the pin changes is cycle 0), and the AXI4-Lite ready and valid outputs are low in the same window of ``cfg_rst_n``. A transfer offered in the first cycle after a reset ends therefore waits a few cycles, and is not lost. A write that waits for the core when ``rst_n`` falls goes ahead once the core is out of reset. After a core reset the grid loader expects the first beat of a new load, so a load that was cut by the reset and then resumed by the sender is seen as broken (GRID_ERROR), and the grid stays invalid until a complete load.
 
 Power states
 ------------

@@ -37,12 +37,14 @@ Each lane writes the frames into its three frame memories and runs its poses in 
      - one 256x64 macro each, with the granted lookup's byte selected at the macro
    * - interpolate
      - ``trilinear_interpolator``
-     - 4, 2 and 1 linear interpolations, one level a stage
+     - 4, 2 and 1 linear interpolations, each level in two stages (compressor tree, then the add)
    * - check
      - ``clearance_check``
      - clearance, least clearance and the first negative clearance of the pose
 
-A conflict stalls nothing ahead of the grant. A queue in front of ``bank_grant`` absorbs the lost cycle, and ``pose_control`` issues against credits that count every lookup between issue and grant, so the queue is at least as deep as that loop.
+A conflict stalls nothing ahead of the grant. A queue in front of ``bank_grant`` absorbs the lost cycle, and ``pose_control`` issues against credits that count every lookup between issue and grant, so the queue is at least as deep as that loop. The loop from an issue decision to the use of its returned credit is 7 cycles, so at two spheres a cycle there are 14 credits and 14 queue entries. At one sphere a cycle there is never a second lookup to conflict, and the queue has one entry.
+
+One level of the interpolation in a single stage measured about 1.05 ns at SS, so each level is split into a compressor tree and an add. From the last issue of a pose to its record is 16 cycles, and from a link 0 frame at the lane pins to the record of a 64-sphere pose 49 cycles at two spheres a cycle. Poses of a cancelled edge and poses with no spheres send a token down the pipe, so records stay in pose order.
 
 ``result_collector`` keeps one entry per edge tag. It counts the poses handed out and the records returned, keeps the least clearance, and on the first collided record sends a cancel of that tag to every lane, the engine and the scheduler. An edge completes once all its handed-out poses have returned a record. Its result then goes into ``result_buffer`` (256x32 macro, two words a result), its tag is freed, and a release of the tag goes to the lanes. ``result_egress`` sends the buffer's results in completion order.
 
@@ -79,7 +81,24 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-A 64-sphere arm with even counts per link takes 32 issue cycles a pose at two spheres a cycle. Four lanes then finish a pose every 8 cycles, which is the target. The engine needs 7 frames a pose, and at one frame a cycle gives 7 cycles a pose, so it keeps ahead. The table is read once per link step, one read a cycle.
+The number of spheres a lane places each cycle, ``SPHERES_PER_CYCLE``, sets both the throughput and the lane's size. At two spheres a cycle a 64-sphere arm with even counts per link takes 32 issue cycles a pose, and four lanes finish a pose every 8 cycles. At one sphere a cycle a pose takes 64 cycles and the block 16. The first synthesis of the lane gave these counts (Yosys generic synthesis, ``synth -top lane``, before mapping):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPHERES_PER_CYCLE``
+     - Lane cells
+     - Cycles a pose, block
+   * - 1
+     - 24,009
+     - 16
+   * - 2
+     - 49,968
+     - 8
+
+The plan estimated 25,000 cells a lane, and one sphere a cycle comes nearest to it, so the lane is built with ``SPHERES_PER_CYCLE`` = 1 (see also Bank choice and conflicts below). The transform is most of the difference: at two spheres a cycle it forms 18 products a cycle, and the grant queue and the second lookup pipe add about 9,000 cells. The locked throughput goal of 8 cycles a pose holds only at two spheres a cycle, so it stays open at 16 (see the README). The RTL keeps both settings, and the top is sized for two.
+
+The engine needs 7 frames a pose, and at one frame a cycle gives 7 cycles a pose, so it keeps ahead of either setting. The table is read once per link step, one read a cycle.
 
 Pose slots
 ~~~~~~~~~~
@@ -99,7 +118,9 @@ Spheres are stored densely, sphere i in memory i mod 2 at word i/2, with a read 
 Bank choice and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trilinear lookup needs one voxel of each of the eight parity classes. Within a class, one bit of the word index chooses between the class's two macros, and we take Z[0] (bit 1 of the voxel's z). The four classes of one z parity then share one bank bit, so two lookups miss each other only when both of their bank bits differ. Spheres that are close together in z share a bank, so the conflict rate depends on the arm's shape.
+A trilinear lookup needs one voxel of each of the eight parity classes. Within a class, one bit of the word index chooses between the class's two macros, and we take Z[0] (bit 1 of the voxel's z). The four classes of one z parity then share one bank bit, so two lookups miss each other only when both of their bank bits differ. Spheres that are close together in z share a bank, so the conflict rate depends on the arm's shape. On a representative serial arm of 64 spheres (2,000 poses at random joint angles within the joint limits, 64,000 pairs, ``python3 model/make_cases.py --bank-conflicts``) every pair conflicts, and the 128-sphere arm does the same. Consecutive spheres of a link lie less than a voxel apart, so their two 2x2x2 lookups share a voxel and so a macro, whatever single bank bit is chosen. Such an arm runs at 16 cycles a pose even with two spheres a cycle, which the testbench's ``conflicts`` run measures. Only an arm whose pairs are staggered by two voxels in z reaches 8. Pairing sphere k with sphere k + n/2 of the same link would bring the rate to about 74%, but needs another sphere order.
+
+This rate is the second reason for one sphere a cycle: on a representative arm the second lookup pipe gains nothing, and at one lookup a cycle there is no conflict at all.
 
 Resets
 ~~~~~~
@@ -151,4 +172,21 @@ With the grid loaded and the queue empty, the block-level and lane gates are clo
 Verification
 ------------
 
-The reference model (``model/edge_validator_model.py``) computes every edge's verdict, colliding samples and least clearance bit-exactly from the interface note. It also writes the test cases under ``tests/cases``, which the self-checking testbench ``edge_validator_tb`` reads. The testbench was written from the interface note and not from the RTL. Its workload run is a sustained batch of collision-free edges with a 64-sphere arm whose pairs never share a grid macro, and prints ``FIGURE cycles_per_pose``.
+We verify the block with one self-checking testbench, ``tb/edge_validator_tb.sv``, written from the interface note and not from the RTL. The reference model in ``model/edge_validator_model.py`` is bit-exact with the interface note, and ``model/make_cases.py`` generates every case file in ``tests/cases``: three distance grids, the sine table, five arm configurations, and the edge sets with their expected results. For a colliding edge the expected result holds the mask of colliding samples and each sample's first negative clearance, so the testbench accepts any colliding sample with its own clearance.
+
+The testbench drives the AXI4-Lite master on its own 500 MHz clock and gives the block the phase on ``cfg_phase``. Inputs change a quarter of a cycle after each core edge and outputs are read three quarters into the cycle, so nothing races the gated clocks. Results are checked in completion order, each edge exactly once. Where the grid or the configuration changes under traffic, an edge may use either side only in the window that the interface note leaves open.
+
+The runs, selected with ``+test`` and ``+seed``:
+
+- ``workload``: a sustained batch of collision-free edges with a 64-sphere planar arm whose pairs never share a grid macro. It prints ``FIGURE cycles_per_pose`` and is the power workload, with idle and one-lane windows in ``idle_wake``.
+- ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose``.
+- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once.
+- ``model128``: 128 spheres with odd link counts.
+- ``enable``: held edges before ENABLE, every register and strobe, STATUS and the MODEL_ERROR boundary.
+- ``idle_wake``: an edge, a grid beat and a register write after a long idle.
+- ``grid_reload``: a new grid under traffic, and three kinds of broken load.
+- ``backpressure``: random stalls on every port and a full result buffer.
+- ``resets`` (two seeds): each reset alone and both together at the 16-cycle minimum, in mid-traffic, in each cycle of a register write crossing into the core, with an access on every port in the first cycle after.
+- ``special``: sample counts 0 and 33 to 63, spheres beyond every face of the grid, and a register write answered under full edge traffic.
+
+The seven-cycle cancel is held inside the design by assertions in the lane and the top, which the testbench's runs exercise. Verilator is a two-state simulator, so the testbench's checks for unknown outputs cannot fire in these runs.

@@ -16,6 +16,20 @@ sdc = ["constraints/edge_validator_func.sdc"]
 name = "shift"
 sdc = ["constraints/edge_validator_shift.sdc"]
 
+# PORT BUDGETS
+# The phase input comes from the clock controller beside the block, with the edge port's budget.
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+# Scan ports carry no data in functional mode; half a period keeps the chain ends timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

@@ -15,6 +15,25 @@ sdc = ["constraints/lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
+# PORT BUDGETS
+# Every lane port meets a register of the top across the strip; the top keeps half of each period (see the plan).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
