@@ -133,7 +133,7 @@ module kinematics_engine (
     widen = {value[15], value};
   endfunction
 
-  logic [1:0]                     phase;        // lane whose entry is in stage C
+  logic [1:0]                     phase;        // free-running ring position
   logic [1:0]                     lane_c;
   logic [1:0]                     lane_e;
   logic [15:0]                    cancelled;
@@ -144,7 +144,7 @@ module kinematics_engine (
 
   logic [3:0]                     context_active;   // reads of the lane's pose still to issue
   logic [3:0][8:0]                context_tag;
-  logic [3:0][6:0][9:0]           context_angle;
+  logic [3:0][6:1][9:0]           context_angle;    // link 0 is read as the pose loads
   logic [3:0][2:0]                context_link;
   logic [3:0]                     context_delivered;
   logic [3:0][1:0]                slot_next;
@@ -152,7 +152,6 @@ module kinematics_engine (
 
   logic [8:0]                     tag_c;
   logic [2:0]                     link_c;
-  logic [6:0][9:0]                angles_c;
   logic                           context_cancel;
   logic                           read_next;
   logic                           read_stop;
@@ -169,6 +168,13 @@ module kinematics_engine (
   logic [1:0]                     read_quadrant;
   logic [2:0]                     read_link_held;
   logic [8:0]                     read_tag_held;
+
+  logic                           table_valid;
+  logic                           table_first;
+  logic [1:0]                     table_quadrant;
+  logic [2:0]                     table_link;
+  logic [8:0]                     table_tag;
+  logic [31:0]                    table_word;
 
   logic [15:0]                    quadrant_sine;
   logic [15:0]                    quadrant_cosine;
@@ -207,6 +213,7 @@ module kinematics_engine (
   logic [2:0][2:0][15:0]          twisted;
 
   logic                           q3_valid;
+  logic                           stop_held;
   logic                           q3_retire;
   logic [2:0]                     q3_link;
   logic [8:0]                     q3_tag;
@@ -230,7 +237,9 @@ module kinematics_engine (
 
   // RING PHASE
   // The ring has four stages and each lane owns one position in it, so the
-  // lane in each stage follows from a free-running count.
+  // lane in each stage follows from a free-running count. A lane's sine is
+  // read three cycles before its entry meets it, one cycle ahead of the ring
+  // slot, so the macro output is registered before any arithmetic.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
@@ -239,7 +248,7 @@ module kinematics_engine (
     end
   end
 
-  assign lane_c = phase;
+  assign lane_c = phase + 2'd1;
   assign lane_e = phase + 2'd2;
 
   // CANCELLED EDGES
@@ -263,15 +272,22 @@ module kinematics_engine (
   // that entry reports the pose as dropped if no frame of it reached the lane.
   assign tag_c          = context_tag[lane_c];
   assign link_c         = read_load ? 3'd0 : context_link[lane_c];
-  assign angles_c       = read_load ? pending_angle[lane_c] : context_angle[lane_c];
   assign context_cancel = edge_cancelled(tag_c[8:5]);
   assign read_next      = context_active[lane_c] && !context_cancel;
   assign read_stop      = context_active[lane_c] && context_cancel;
   assign read_load      = !context_active[lane_c] && pending_valid[lane_c];
   assign read_issue     = read_next || read_load;
-  assign read_angle     = angles_c[link_c];
   assign read_link      = link_c;
   assign read_tag       = read_load ? pending_tag[lane_c] : tag_c;
+
+  always_comb begin
+    read_angle = pending_angle[lane_c][0];
+    for (int k = 1; k < 7; k++) begin
+      if (!read_load && context_link[lane_c] == 3'(k)) begin
+        read_angle = context_angle[lane_c][k];
+      end
+    end
+  end
 
   always_comb begin
     pose_taken = '0;
@@ -285,7 +301,7 @@ module kinematics_engine (
     end
     if (read_load) begin
       context_tag[lane_c]   <= pending_tag[lane_c];
-      context_angle[lane_c] <= pending_angle[lane_c];
+      context_angle[lane_c] <= pending_angle[lane_c][6:1];
     end
   end
 
@@ -364,24 +380,43 @@ module kinematics_engine (
     end
   end
 
+  // TABLE WORD
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_valid <= 1'b0;
+    end else begin
+      table_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      table_word     <= table_read_data;
+      table_first    <= read_first;
+      table_quadrant <= read_quadrant;
+      table_link     <= read_link_held;
+      table_tag      <= read_tag_held;
+    end
+  end
+
   // QUADRANT
   always_comb begin
-    case (read_quadrant)
+    case (table_quadrant)
       2'd0: begin
-        quadrant_sine   = table_read_data[31:16];
-        quadrant_cosine = table_read_data[15:0];
+        quadrant_sine   = table_word[31:16];
+        quadrant_cosine = table_word[15:0];
       end
       2'd1: begin
-        quadrant_sine   = table_read_data[15:0];
-        quadrant_cosine = -table_read_data[31:16];
+        quadrant_sine   = table_word[15:0];
+        quadrant_cosine = -table_word[31:16];
       end
       2'd2: begin
-        quadrant_sine   = -table_read_data[31:16];
-        quadrant_cosine = -table_read_data[15:0];
+        quadrant_sine   = -table_word[31:16];
+        quadrant_cosine = -table_word[15:0];
       end
       default: begin
-        quadrant_sine   = -table_read_data[15:0];
-        quadrant_cosine = table_read_data[31:16];
+        quadrant_sine   = -table_word[15:0];
+        quadrant_cosine = table_word[31:16];
       end
     endcase
   end
@@ -390,30 +425,36 @@ module kinematics_engine (
     if (reset) begin
       cs_valid <= 1'b0;
     end else begin
-      cs_valid <= read_valid;
+      cs_valid <= table_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (table_valid) begin
       cosine            <= quadrant_cosine;
       cosine_plus_sine  <= widen(quadrant_cosine) + widen(quadrant_sine);
       sine_minus_cosine <= widen(quadrant_sine) - widen(quadrant_cosine);
-      cs_first <= read_first;
-      cs_link  <= read_link_held;
-      cs_tag   <= read_tag_held;
+      cs_first <= table_first;
+      cs_link  <= table_link;
+      cs_tag   <= table_tag;
     end
   end
 
   // RING METADATA
+  // The link's offsets and twist are selected a stage early, off the path
+  // into the offset products.
   always_ff @(posedge clk) begin
     if (cs_valid) begin
       q1_link <= cs_link;
       q1_tag  <= cs_tag;
     end
     if (q1_valid) begin
-      q2_link <= q1_link;
-      q2_tag  <= q1_tag;
+      q2_link  <= q1_link;
+      q2_tag   <= q1_tag;
+      offset_x <= link_offset_x[q1_link];
+      offset_y <= link_offset_y[q1_link];
+      offset_z <= link_offset_z[q1_link];
+      twist    <= link_twist[q1_link];
     end
     if (q2_valid) begin
       q3_link <= q2_link;
@@ -424,11 +465,6 @@ module kinematics_engine (
       q0_tag  <= q3_tag;
     end
   end
-
-  assign offset_x = link_offset_x[q2_link];
-  assign offset_y = link_offset_y[q2_link];
-  assign offset_z = link_offset_z[q2_link];
-  assign twist    = link_twist[q2_link];
 
   for (genvar r = 0; r < 3; r++) begin : g_row
 
@@ -444,19 +480,19 @@ module kinematics_engine (
     // With x = R0 and y = R1, k = c*(x + y) gives x*c + y*s = k + y*(s - c)
     // and y*c - x*s = k - x*(c + s), exactly, so a row takes three products.
     logic [59:0]      shared;              // k, carry-save
-    logic [8:0][29:0] sine_rows;
-    logic [8:0][29:0] cosine_rows;
+    logic [8:0][29:0] column0_rows;        // y*(s - c)
+    logic [8:0][29:0] column1_rows;        // -x*(c + s)
 
-    assign shared      = reduce_rows(840'(booth_rows(pair_in[r], cosine, 1'b0, 1'b0)), 9);
-    assign sine_rows   = booth_rows(sine_minus_cosine, rotation_in[r][1], 1'b0, 1'b0);
-    assign cosine_rows = booth_rows(cosine_plus_sine, rotation_in[r][0], 1'b1, 1'b0);
+    assign shared       = reduce_rows(840'(booth_rows(pair_in[r], cosine, 1'b0, 1'b0)), 9);
+    assign column0_rows = booth_rows(sine_minus_cosine, rotation_in[r][1], 1'b0, 1'b0);
+    assign column1_rows = booth_rows(cosine_plus_sine, rotation_in[r][0], 1'b1, 1'b0);
 
-    // The rounding constant fits in a free bit of each offset row.
+    // The rounding constant fits in a free bit of the Booth constant row.
     always_ff @(posedge clk) begin
       if (cs_valid) begin
         q1_origin[r]  <= origin_in[r];
-        q1_column0[r] <= reduce_rows(840'({sine_rows[8] | ROUNDING, sine_rows[7:0], shared}), 11);
-        q1_column1[r] <= reduce_rows(840'({cosine_rows[8] | ROUNDING, cosine_rows[7:0], shared}), 11);
+        q1_column0[r] <= reduce_rows(840'({column0_rows[8] | ROUNDING, column0_rows[7:0], shared}), 11);
+        q1_column1[r] <= reduce_rows(840'({column1_rows[8] | ROUNDING, column1_rows[7:0], shared}), 11);
         q1_column2[r] <= rotation_in[r][2];
       end
     end
@@ -526,6 +562,7 @@ module kinematics_engine (
       q1_valid  <= 1'b0;
       q2_valid  <= 1'b0;
       q3_valid  <= 1'b0;
+      stop_held <= 1'b0;
       q3_retire <= 1'b0;
       q0_valid  <= 1'b0;
       q0_retire <= 1'b0;
@@ -533,7 +570,8 @@ module kinematics_engine (
       q1_valid  <= cs_valid;
       q2_valid  <= q1_valid;
       q3_valid  <= q2_valid;
-      q3_retire <= read_stop;
+      stop_held <= read_stop;
+      q3_retire <= stop_held;
       q0_valid  <= q3_valid;
       q0_retire <= q3_retire;
     end
@@ -574,6 +612,7 @@ module kinematics_engine (
 
   always_comb begin
     busy_tags = edge_bit(read_valid, read_tag_held[8:5])
+              | edge_bit(table_valid, table_tag[8:5])
               | edge_bit(cs_valid, cs_tag[8:5])
               | edge_bit(q1_valid, q1_tag[8:5])
               | edge_bit(q2_valid, q2_tag[8:5])
@@ -586,7 +625,7 @@ module kinematics_engine (
     end
   end
 
-  assign idle = !(|pending_valid) && !(|context_active) && !read_valid && !cs_valid
+  assign idle = !(|pending_valid) && !(|context_active) && !read_valid && !table_valid && !cs_valid
               && !q1_valid && !q2_valid && !q3_valid && !q0_valid && !drop_valid;
 
 endmodule

@@ -90,7 +90,7 @@ module result_collector (
   logic [15:0]         entry_finished;
   logic [15:0]         entry_collided;
   logic [15:0][15:0]   entry_edge_id;
-  logic [15:0][5:0]    entry_outstanding;   // poses issued and not yet returned
+  logic [15:0][4:0]    entry_outstanding;   // poses issued and not yet returned, at most the 16 credits
   logic [15:0][4:0]    entry_sample;
   logic [15:0][15:0]   entry_clearance;
 
@@ -288,8 +288,8 @@ module result_collector (
         if (finish_valid && finish_tag == 4'(t)) begin
           entry_finished[t] <= 1'b1;
         end
-        entry_outstanding[t] <= entry_outstanding[t] + {5'd0, issue_valid && issue_tag == 4'(t)}
-                              - {3'd0, returned[t]};
+        entry_outstanding[t] <= entry_outstanding[t] + {4'd0, issue_valid && issue_tag == 4'(t)}
+                              - {2'd0, returned[t]};
         if (fresh_hit[t]) begin
           entry_collided[t]  <= 1'b1;
           entry_sample[t]    <= hit_sample[t];
@@ -309,7 +309,7 @@ module result_collector (
     complete       = '0;
     complete_first = 4'd0;
     for (int t = 0; t < 16; t++) begin
-      complete[t] = entry_active[t] && entry_finished[t] && entry_outstanding[t] == 6'd0
+      complete[t] = entry_active[t] && entry_finished[t] && entry_outstanding[t] == 5'd0
                   && !pending_cancel[t] && !engine_busy_tags[t]
                   && !(writer_state != WRITER_IDLE && writer_tag == 4'(t));
     end

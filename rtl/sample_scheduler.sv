@@ -94,8 +94,8 @@ module sample_scheduler (
   logic [16:0]            edge_step;
   logic [4:0]             edge_last;
   logic [4:0]             candidate;
-  logic [6:0][15:0]       start_angle;
-  logic [6:0][16:0]       angle_delta;
+  logic                   holding;              // the edge's angles are read from the descriptor
+  logic                   angles_done;
 
   logic [4:0]             reversed;
   logic [4:0]             reversed_next;
@@ -125,6 +125,18 @@ module sample_scheduler (
   logic [8:0]             joint_tag;
   logic [16:0]            joint_fraction;
 
+  logic                   read_valid;
+  logic [2:0]             read_joint;
+  logic [15:0]            read_start;
+  logic [15:0]            read_end;
+  logic [16:0]            read_fraction;
+
+  logic                   operand_valid;
+  logic [2:0]             operand_joint;
+  logic [15:0]            operand_start;
+  logic [16:0]            operand_delta;
+  logic [16:0]            operand_fraction;
+
   logic                   angle_valid;
   logic [2:0]             angle_joint;
   logic [15:0]            angle_start;
@@ -134,13 +146,25 @@ module sample_scheduler (
   assign count   = descriptor[245:240];
   assign special = (count == 6'd0) || (count > 6'd32);
 
-  // A new edge overwrites the angles, so it waits until the last joint of
-  // the previous edge's last pose is being read.
-  assign can_start = descriptor_valid && !edge_active && !stage1_valid && (!joint_valid || last_joint)
-                   && !start_valid && enable && grid_valid && !model_error && !grid_hold
-                   && !write_pending && tag_available && place_available;
+  assign can_start = descriptor_valid && !holding && !start_valid && enable && grid_valid && !model_error
+                   && !grid_hold && !write_pending && tag_available && place_available;
 
-  assign descriptor_taken = can_start;
+  // HELD DESCRIPTOR
+  // The queue's macro output keeps the descriptor until the next read, so the
+  // angles are read from it and the descriptor is taken only once the last
+  // joint of the edge's last pose is being read.
+  assign angles_done      = !edge_active && !stage1_valid && (!joint_valid || last_joint);
+  assign descriptor_taken = (can_start && special) || (holding && angles_done);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holding <= 1'b0;
+    end else if (can_start && !special) begin
+      holding <= 1'b1;
+    end else if (angles_done) begin
+      holding <= 1'b0;
+    end
+  end
 
   always_comb begin
     count_bits = 3'd5;
@@ -180,11 +204,6 @@ module sample_scheduler (
       edge_bits  <= count_bits;
       edge_step  <= step_of(count);
       edge_last  <= (count == count_power) ? 5'(count_power - 6'd1) : 5'(count_power - 6'd2);
-      for (int j = 0; j < 7; j++) begin
-        start_angle[j] <= descriptor[16*j +: 16];
-        angle_delta[j] <= {descriptor[112 + 16*j + 15], descriptor[112 + 16*j +: 16]}
-                        - {descriptor[16*j + 15], descriptor[16*j +: 16]};
-      end
     end
   end
 
@@ -292,16 +311,19 @@ module sample_scheduler (
   end
 
   // JOINT INTERPOLATION
-  // Joint j of a pose is interpolated in its j-th cycle here and rounded to
-  // its table angle in the next.
+  // Joint j of a pose reads its angles from the descriptor in its j-th cycle
+  // here. The macro output arrives late, so the angles are registered before
+  // the difference, which is registered before the multiply.
   assign last_joint = joint == 3'd6;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      joint_valid <= 1'b0;
-      joint       <= '0;
-      angle_valid <= 1'b0;
-      pose_valid  <= 1'b0;
+      joint_valid   <= 1'b0;
+      joint         <= '0;
+      read_valid    <= 1'b0;
+      operand_valid <= 1'b0;
+      angle_valid   <= 1'b0;
+      pose_valid    <= 1'b0;
     end else begin
       if (stage1_valid) begin
         joint_valid <= 1'b1;
@@ -310,8 +332,10 @@ module sample_scheduler (
         joint_valid <= !last_joint;
         joint       <= joint + 3'd1;
       end
-      angle_valid <= joint_valid;
-      pose_valid  <= angle_valid && angle_joint == 3'd6;
+      read_valid    <= joint_valid;
+      operand_valid <= read_valid;
+      angle_valid   <= operand_valid;
+      pose_valid    <= angle_valid && angle_joint == 3'd6;
     end
   end
 
@@ -322,9 +346,21 @@ module sample_scheduler (
       joint_fraction <= fraction;
     end
     if (joint_valid) begin
-      angle_joint  <= joint;
-      angle_start  <= start_angle[joint];
-      angle_travel <= travel(angle_delta[joint], joint_fraction);
+      read_joint    <= joint;
+      read_start    <= descriptor[16*joint +: 16];
+      read_end      <= descriptor[112 + 16*joint +: 16];
+      read_fraction <= joint_fraction;
+    end
+    if (read_valid) begin
+      operand_joint    <= read_joint;
+      operand_start    <= read_start;
+      operand_delta    <= {read_end[15], read_end} - {read_start[15], read_start};
+      operand_fraction <= read_fraction;
+    end
+    if (operand_valid) begin
+      angle_joint  <= operand_joint;
+      angle_start  <= operand_start;
+      angle_travel <= travel(operand_delta, operand_fraction);
     end
     if (joint_valid && last_joint) begin
       pose_lane <= joint_lane;
@@ -337,7 +373,7 @@ module sample_scheduler (
 
   assert property (@(posedge clk) disable iff (reset) !stage1_valid || !joint_valid || last_joint);
 
-  assign idle = !edge_active && !stage1_valid && !joint_valid && !angle_valid && !pose_valid
-              && !start_valid && !issue_valid && !finish_valid;
+  assign idle = !holding && !edge_active && !stage1_valid && !joint_valid && !read_valid && !operand_valid
+              && !angle_valid && !pose_valid && !start_valid && !issue_valid && !finish_valid;
 
 endmodule
