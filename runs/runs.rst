@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run of the flow, newest last. Placement runs use ideal clocks, so hold, overflow and DRC have no figure until the clock tree and routing stages exist. Slack is at SS (0.63 V, 100 C) with 5% derates (10% on the memories), 30 ps setup uncertainty and the functional SDC. Cells are those of the run's synthesis, buffers and ties included, with a hardened lane or a memory counted as one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - L1
+     - lane
+     - two spheres a cycle
+     - placement
+     - 55,619
+     - 6,743 cells, 57.2% utilization
+     - -138.3
+     - -22,914.8
+     - not run
+     - not run
+     - not run
+     - ``lane_place_1_2.rst``
+   * - L2
+     - lane
+     - two spheres a cycle, first lane fixes
+     - placement
+     - 51,601
+     - 6,250 cells, 54.5% utilization
+     - -108.3
+     - -1,385.2
+     - not run
+     - not run
+     - not run
+     - ``lane_place_1_2.rst``
+   * - T1
+     - top
+     - before the size reduction, lane views from L2
+     - placement
+     - 52,012
+     - 151,257 with the lanes, 16.3% outside them
+     - -315.5
+     - -4,860.7
+     - not run
+     - not run
+     - not run
+     - ``top_place_1.rst``
