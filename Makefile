@@ -5,6 +5,17 @@ export MACROS = fakeram_256x64 fakeregfile_64x64 fakeram7_64x256 fakeram7_256x32
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
 
+# CONTENT STAMPS
+# Stages depend on a hash of each source file rather than on its date, so a file that is touched but not changed
+# redoes nothing. A new stamp takes its file's date, so the first run after a checkout rebuilds only what is stale.
+STAMPS = build/stamps
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ]; then md5sum $* > $@ && touch -r $* $@; \
+	elif ! md5sum $* | cmp -s - $@; then md5sum $* > $@; fi
+
 # LEVELS
 # The lane is hardened alone and read by the top through its abstract.
 lane_HARD_BLOCKS =
@@ -12,8 +23,12 @@ edge_validator_HARD_BLOCKS = lane
 top = edge_validator
 
 stage_env = LEVEL=$* BUILD_DIR=build/$* HARD_BLOCKS="$($*_HARD_BLOCKS)"
+stage_lane = LEVEL=lane BUILD_DIR=build/lane HARD_BLOCKS=""
+stage_top = LEVEL=$(top) BUILD_DIR=build/$(top) HARD_BLOCKS=lane
 
-.PHONY: all lane top lane-% top-% clean-lane clean-top
+.PHONY: all lane top clean-lane clean-top lane-synth lane-floorplan lane-pdn lane-place lane-place-check lane-abstract \
+  lane-check lane-check-bad lane-images top-synth top-floorplan top-pdn top-place top-place-check top-check top-images \
+  FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -25,53 +40,88 @@ top: top-place
 lane-synth: build/lane/1_synth.v
 lane-floorplan: build/lane/2_floorplan.odb
 lane-pdn: build/lane/3_pdn.odb
-lane-place: build/lane/4_place.odb
-lane-abstract: build/lane/lane.lef build/lane/lane_slow.lib
+lane-place: build/lane/4_place_checks.log
+lane-place-check: build/lane/4_place_checks.log
+lane-abstract: build/lane/lane.lef build/lane/lane_slow.lib build/lane/lane_typical.lib build/lane/lane_fast.lib
 lane-check: build/lane/4_place.odb
 	$(stage_lane) $(OPENROAD) scripts/floorplan_check.tcl
-lane-images: build/lane/4_place.odb
+lane-images: build/lane/4_place.odb flow/images.tcl
 	$(stage_lane) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl > build/lane/images.log
 
 top-synth: build/$(top)/1_synth.v
 top-floorplan: build/$(top)/2_floorplan.odb
 top-pdn: build/$(top)/3_pdn.odb
-top-place: build/$(top)/4_place.odb
+top-place: build/$(top)/4_place_checks.log
+top-place-check: build/$(top)/4_place_checks.log
 top-check: build/$(top)/4_place.odb
 	$(stage_top) $(OPENROAD) scripts/floorplan_check.tcl
-top-images: build/$(top)/4_place.odb
+top-images: build/$(top)/4_place.odb flow/images.tcl
 	$(stage_top) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl > build/$(top)/images.log
-
-stage_lane = LEVEL=lane BUILD_DIR=build/lane HARD_BLOCKS=""
-stage_top = LEVEL=$(top) BUILD_DIR=build/$(top) HARD_BLOCKS=lane
 
 # The check must fail on this floorplan, which breaks one rule of each kind.
 lane-check-bad: build/lane/4_place.odb
 	! $(stage_lane) CHECK_CASE=tests/cases/floorplan_bad_lane.tcl $(OPENROAD) scripts/floorplan_check.tcl
 
 # SYNTHESIS
-build/%/1_synth.v: $(RTL_FILES) flow/synth.tcl
+build/%/1_synth.v: $(call stamps,$(RTL_FILES) flow/synth.tcl)
 	mkdir -p build/$*
 	$(stage_env) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl -l build/$*/1_synth.log > /dev/null
 
 # FLOORPLAN
-build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan.tcl flow/libraries.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl constraints/%_func.sdc
+build/%/2_floorplan.odb: build/%/1_synth.v $(call stamps,flow/floorplan.tcl flow/libraries.tcl flow/%/settings.tcl \
+  flow/%/macros.tcl flow/%/pins.tcl constraints/%_func.sdc)
 	$(stage_env) $(OPENROAD) flow/floorplan.tcl > build/$*/2_floorplan.log
 
 build/$(top)/2_floorplan.odb: build/lane/lane.lef build/lane/lane_slow.lib
 
 # POWER GRID
-build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn.tcl flow/%/pdn.tcl
+build/%/3_pdn.odb: build/%/2_floorplan.odb $(call stamps,flow/pdn.tcl flow/%/pdn.tcl)
 	$(stage_env) $(OPENROAD) flow/pdn.tcl > build/$*/3_pdn.log
 
 # PLACEMENT
-build/%/4_place.odb: build/%/3_pdn.odb flow/place.tcl constraints/%_func.sdc
+build/%/4_place.odb: build/%/3_pdn.odb $(call stamps,flow/place.tcl constraints/%_func.sdc)
 	$(stage_env) $(OPENROAD) flow/place.tcl > build/$*/4_place.log
 
+# PLACEMENT CHECKS
+# The placed level must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro and
+# no open supply pin. The log takes its name only when the checks pass, so a failing level is checked again.
+build/%/4_place_checks.log: build/%/4_place.odb $(call stamps,scripts/place_checks.tcl flow/libraries.tcl)
+	$(stage_env) $(OPENROAD) scripts/place_checks.tcl > $@.part || (cat $@.part; false)
+	mv $@.part $@
+
 # LANE ABSTRACT
-build/lane/lane.lef build/lane/lane_slow.lib &: build/lane/4_place.odb flow/abstract.tcl
-	$(stage_lane) $(OPENROAD) flow/abstract.tcl > build/lane/abstract.log
+# Written only from a lane that passed its placement checks. One session for each corner, since a session with
+# several gives every view the slow clock-to-output.
+build/lane/lane.lef build/lane/lane_slow.lib &: build/lane/4_place.odb $(call stamps,flow/abstract.tcl) | build/lane/4_place_checks.log
+	$(stage_lane) VIEW=slow LIB_CORNER=SS $(OPENROAD) flow/abstract.tcl > build/lane/abstract_slow.log
+
+build/lane/lane_typical.lib: build/lane/4_place.odb $(call stamps,flow/abstract.tcl) | build/lane/4_place_checks.log
+	$(stage_lane) VIEW=typical LIB_CORNER=TT $(OPENROAD) flow/abstract.tcl > build/lane/abstract_typical.log
+
+build/lane/lane_fast.lib: build/lane/4_place.odb $(call stamps,flow/abstract.tcl) | build/lane/4_place_checks.log
+	$(stage_lane) VIEW=fast LIB_CORNER=FF $(OPENROAD) flow/abstract.tcl > build/lane/abstract_fast.log
 
 clean-lane:
 	rm -rf build/lane
 clean-top:
 	rm -rf build/$(top)
+
+# CONTINUOUS INTEGRATION
+# The function checks run beside the lane's flow; both must pass.
+.PHONY: ci ci-function ci-lane ci-early
+ci:
+	$(MAKE) ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-lane ci-early; flow=$$?; \
+	wait $$function; result=$$?; \
+	cat build/ci_function.log; \
+	test $$flow -eq 0 -a $$result -eq 0
+
+ci-function:
+	mkdir -p build
+	signoff run signoff/edge_validator.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function
+
+ci-lane: lane-place lane-place-check lane-check lane-check-bad
+
+ci-early: build/lane/4_place.odb build/$(top)/1_synth.v
+	signoff run signoff/lane.toml --early build/lane/4_place.odb --out build/signoff/ci_lane_early
+	signoff run signoff/$(top).toml --early build/$(top)/1_synth.v --out build/signoff/ci_top_early

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and got only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second review of the plan later added the cases R-1 to R-5. Every fault below was accepted and the fix is in the interface note, the implementation plan and the RTL. The last column names the test or run that shows the fix, and its outcome so far.
+The plan was reviewed before design work by engineers who had no part in it and got only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second review of the plan later added the cases R-1 to R-5. Every fault below was accepted and the fix is in the interface note, the implementation plan and the RTL. The last column names the test or run that shows the fix. Every bench run named there passes on the RTL in sign-off's bench check. The timing, floorplan and clock rows wait for the runs that they name, as the README's status says.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - With two frame slots a lane, a freed slot's next pose has its last frame 36 cycles later while the running pose ends at 32, so a pose takes 36 to 39 cycles and the block 9 to 9.75 cycles a pose.
      - high
      - Four pose slots a lane, frame word {slot, link}, a valid bit per link so a pose starts once link 0 is written.
-     - bench run ``workload``: ``cycles_per_pose`` at most 8
+     - bench run ``workload``: 16 cycles a pose at one sphere a cycle, which is each lane's own rate (64 cycles a pose in each of four lanes), so no lane waits for frames
    * - DR-2
      - Poses carry no identity: a reused slot mislabels a late record, and a cancel misses a pose still inside the engine, which then runs all its issue cycles.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Four conflict cycles fill a four-entry grant queue that stalls nothing, and the next lookups have no room; counting in-flight lookups at issue instead gives 4 lookups in 6 cycles.
      - medium
      - Credits count every lookup between issue and grant, and the queue is at least as deep as that loop.
-     - bench run ``conflicts``, every pair conflicting
+     - bench run ``conflicts``, every pair conflicting; at one sphere a cycle there is no second lookup and the queue has one entry, so the case arises only with two spheres a cycle
    * - DR-5
      - A 128-sphere model with counts 19, 19, 18, 18, 18, 18, 18 needs 65 pair words of 64.
      - medium

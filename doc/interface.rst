@@ -228,7 +228,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Reads and writ
    * - 0x008
      - EDGE_COUNT
      - ro
-     - transfers on ``s_edge`` since the core reset, wrapping
+     - transfers on ``s_edge`` since the core reset, wrapping; a transfer shows in the count from the next cycle
    * - 0x00C
      - RESULT_COUNT
      - ro
@@ -318,7 +318,7 @@ Both resets are asserted asynchronously at the pins and act after two ``clk`` cy
    * - both
      - all of the above
 
-No port accepts a transfer while the logic behind it is in reset: ``s_edge_tready``, ``s_grid_tready`` and ``m_result_tvalid`` are low while the synchronized core reset is active, at least from the second cycle after ``rst_n`` falls to the first cycle after it rises (the cycle in which the pin changes is cycle 0), and the AXI4-Lite ready and valid outputs are low in the same window of ``cfg_rst_n``. A transfer offered in the first cycle after a reset ends therefore waits a few cycles, and is not lost. A write that waits for the core when ``rst_n`` falls goes ahead once the core is out of reset. After a core reset the grid loader expects the first beat of a new load, so a load that was cut by the reset and then resumed by the sender is seen as broken (GRID_ERROR), and the grid stays invalid until a complete load.
+No port accepts a transfer while the logic behind it is in reset: ``s_edge_tready``, ``s_grid_tready`` and ``m_result_tvalid`` are low at least from the third cycle after ``rst_n`` falls to the first cycle after it rises (the cycle in which the pin changes is cycle 0), and the AXI4-Lite ready and valid outputs are low at least from the fourth cycle after ``cfg_rst_n`` falls to the first cycle after it rises. A transfer that completes in the first three cycles after ``rst_n`` falls may be lost, and is then not counted. A transfer offered in the first cycle after a reset ends therefore waits a few cycles, and is not lost. A write that waits for the core when ``rst_n`` falls goes ahead once the core is out of reset. After a core reset the grid loader expects the first beat of a new load, so a load that was cut by the reset and then resumed by the sender is seen as broken (GRID_ERROR), and the grid stays invalid until a complete load.
 
 Power states
 ------------

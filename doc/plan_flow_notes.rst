@@ -52,7 +52,7 @@ Every lane port meets a register on the other side of the boundary (the top's ha
 - setup at a top capture flop, about 30 ps, and
 - about 240 ps of margin for congestion on the broadcast and the grid-load bus, which fans out to four lanes from the strip's west end.
 
-The lane SDC then sets 500 ps of input and output delay on every port against ``clk``. That leaves 470 ps inside the lane from a pin to its first register, or from its last register to a pin, which is one port register and a few hundred micrometres of wire. In shift mode the lane takes the top's 4 ns on each side, since a shift path across the boundary has 10 ns.
+The lane SDC then sets 500 ps of input and output delay on every port against ``clk``. That leaves 470 ps inside the lane from a pin to its first register, or from its last register to a pin, which is one port register and a few hundred micrometres of wire. In shift mode the lane takes the top's 4 ns on each side, since a shift path across the boundary has 10 ns. The lane's limits lock no port budget, so its sign-off configuration lists these figures under ``[[timing.port]]``, with the same driver and load as the top.
 
 Flow
 ----
@@ -75,11 +75,11 @@ The flow is Yosys and OpenROAD Tcl, one script per stage, each writing a checkpo
      - ``flow/pdn.tcl``, ``flow/LEVEL/pdn.tcl``
      - ``3_pdn.odb``
    * - ``lane-place``, ``top-place``
-     - ``flow/place.tcl``
-     - ``4_place.odb``
+     - ``flow/place.tcl``, then ``scripts/place_checks.tcl``
+     - ``4_place.odb``, ``4_place_checks.log``
    * - ``lane-abstract``
      - ``flow/abstract.tcl``
-     - ``lane.lef``, ``lane_slow.lib``
+     - ``lane.lef``, ``lane_slow.lib``, ``lane_typical.lib``, ``lane_fast.lib``
    * - ``lane-check``, ``top-check``
      - ``scripts/floorplan_check.tcl``
      - none
@@ -87,21 +87,27 @@ The flow is Yosys and OpenROAD Tcl, one script per stage, each writing a checkpo
      - ``flow/images.tcl``
      - ``4_place.png``, ``4_place_grid.png``
 
-The top's floorplan waits for the lane's abstract. Later stages (tree, routing, GDS) append a rule and a target each in the same pattern. Settings of each level are in ``flow/LEVEL/settings.tcl``, grouped by stage, and the check reads the same file.
+The top's floorplan waits for the lane's abstract. Each timing view of the lane is written in a session with only its own corner loaded, since with several loaded every view gets the slow clock-to-output. Until the lane is routed, the views come from its placement with ideal clocks, so top figures that rest on them are estimates. Later stages (tree, routing, GDS) append a rule and a target each in the same pattern. Settings of each level are in ``flow/LEVEL/settings.tcl``, grouped by stage, and the check reads the same file.
+
+A stage is redone when the content of a source file changes, not its date. Each source file has an MD5 stamp in ``build/stamps/``, which make rewrites only when the hash differs, and the stages depend on the stamps. A new stamp takes the date of its file, so the first run in a checkout rebuilds only what is older than its sources. Checkpoints still chain by date. Every RTL file is an input of both levels' synthesis, so an edit to a top-only module also resynthesizes the lane.
 
 Synthesis
 ~~~~~~~~~
 
-Synthesis reads all of ``rtl/`` with Yosys's built-in ``read_slang`` and maps at the slow corner. The lane is flattened into one netlist. The top keeps each lane as a black box of its RTL ports, which placement then reads as a hardened block. Enables of four or more flops become ``ICGx1_ASAP7_75t_R`` gates (``clockgate`` before ``dfflibmap``), and their test enables are joined to ``scan_en``. Flops map only to cells with a scan twin (``DFFHQx4``, ``DFFLQx4`` and the asynchronous flop are not used). We leave out the platform's full-adder map and let ABC map with its delay script at 1.0 ns over LVT, RVT and SLVT. The first flavour, LVT, gives the flops. ABC's buffers are kept off SLVT, which otherwise made a tenth of the cells and put the SLVT share over its limit.
+Synthesis reads all of ``rtl/`` with Yosys's built-in ``read_slang`` and maps at the slow corner. The lane is flattened into one netlist. The top keeps each lane as a black box of its RTL ports, which placement then reads as a hardened block. Enables of four or more flops become ``ICGx1_ASAP7_75t_R`` gates (``clockgate`` before ``dfflibmap``), and their test enables are joined to ``scan_en``. Flops map only to cells with a scan twin (``DFFHQx4``, ``DFFLQx4`` and the asynchronous flop are not used). We leave out the platform's full-adder map and let ABC map with its delay script at 1.0 ns over LVT, RVT and SLVT. The first flavour, LVT, gives the flops. ABC's buffers are kept off SLVT, which otherwise made a tenth of the cells and put the SLVT share over its limit. Before ``dfflibmap`` the nets are split to bits and every flop is renamed after the register bit it drives (``rename -wire``), so timing reports and equivalence points name RTL registers (``u_pose_control.next_start_q[41]$_SDFF_PN0_`` rather than a number).
 
 Floorplan
 ~~~~~~~~~
 
-The lane die is 172.0 by 205.7 um with a core inset of 1.08 um. Its grid memories stand in four columns of four from the south edge of the core. Columns A and D sit at the west and east edges of the core, and B and C stand back to back in the middle, 4 um apart. A faces east and B west, into the west channel, and C faces east and D west, into the east channel. Each channel is about 49.5 um wide. The low bit of a grid memory's index (Z[0] of the class word) picks the channel: first-choice memories go west, second-choice ones east. The five register files stand in a row against the north edge of the core, with the three frame memories west of the centre facing east and the two sphere memories east of it facing west. The gap between the groups is 20 um, the others 12 um. Memory edges sit on the site grid in x and on the M4 track grid in y, so every memory pin is on a track. Rows are cut 2 um around every macro, and each row end gets a tap.
+The lane runs one sphere a cycle, and synthesis gives about 3,190 um2 of cells (25,600 instances). With 12,406 um2 of memories, about 130 um2 of taps and about 90 um2 of port and repair buffers and ties, 52% needs a core of about 30,400 um2, which at 1:1.2 is 159 by 191 um. The placed lane measures 52.0%. The lane die is 161.244 by 193.32 um with a core inset of 1.08 um. Its width plus the top's 11.988 um channel is 401 times 0.432 um, so every lane sits on the same track grid at the top.
 
-All lane pins are on the north edge on M5, in groups from west to east: grid write, sphere write and configuration, clock, reset and wake at the middle, frame broadcast, cancel and release, records and ``busy``, and test.
+The grid memories stand in four columns of four from the south edge of the core. Columns A and D sit at the west and east edges of the core, and B and C stand back to back in the middle, 4 um apart. A faces east and B west, into the west channel, and C faces east and D west, into the east channel. Each channel is about 44 um wide. The low bit of a grid memory's index (Z[0] of the class word) picks the channel: first-choice memories go west, second-choice ones east. Each channel holds the byte selection of its eight memories. With one sphere a cycle there is one lookup pipe, which takes bytes from both channels, so the far channel's bytes cross the middle columns on M5 and M6.
 
-The top die is 736.2 by 276.0 um. The lanes stand in a row at y = 4.32 um with origins 184.032 um apart (12 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is about 52 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The sine table is at the middle with its pins facing west, toward the kinematics engine. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port. The two 256x32 memories are told apart by query: the result buffer is the one whose read data reaches a top output. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the trunk along the strip starts.
+The columns are 168 um tall and leave 21 um of rows above them, too little for a 28 um register file. The register files therefore stand in two stacks at the north ends of the channels, 14.8 um in from the outer columns, with their pins facing the middle of the lane, where the transform logic is. The two sphere memories are in the west channel, under the sphere write pins, and face east. The three frame memories are in the east channel, under the frame broadcast pins, and face west. Memories in a stack are 4 um apart. The strip between a stack and its column holds the byte selection of that column's upper memories. Inside the halos it is two M5 strap pitches (10.8 um) wide, since a 5 um strip left its rows without a VSS strap. Memory edges sit on the site grid in x and on the M4 track grid in y, so every memory pin is on a track. Rows are cut 2 um around every macro, and each row end gets a tap.
+
+All lane pins are on the north edge on M5, in groups from west to east: grid write and then sphere write and configuration over the west channel, clock, reset and wake at the middle, frame broadcast over the east channel, cancel and release, records and ``busy``, and test.
+
+The top die is 693.036 by 263.52 um. The lanes stand in a row at y = 4.32 um with origins 173.232 um apart (11.988 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is 52.8 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The sine table is at the middle with its pins facing west, toward the kinematics engine. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port. The two 256x32 memories are told apart by name: the result buffer is the one inside the result path. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the trunk along the strip starts.
 
 Power grid
 ~~~~~~~~~~
@@ -112,6 +118,20 @@ Placement
 ~~~~~~~~~
 
 Placement buffers the ports, runs timing-driven global placement at a target density of 0.6, ties off constants, repairs slew, capacitance and fanout, legalizes, repairs setup and legalizes again. It reports the worst slack and total negative slack at SS with the functional SDC (derates and uncertainty included) and ideal clocks.
+
+The functional SDC holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and repair leaves constant nets alone. Unrepaired, ``scan_en`` reached 373 ps of slew at the lane's clock gates against 320 ps, and about 4 ns at the top. Placement therefore lifts the case for its slew, capacitance and fanout repair and sets it again afterwards. The buffers and ties that placement adds are on no supply net until ``global_connect`` applies the power grid's rules to them, which is done before the database is written.
+
+Placement checks
+~~~~~~~~~~~~~~~~
+
+``scripts/place_checks.tcl`` runs on every placed level as the last step of ``LEVEL-place`` (alone as ``LEVEL-place-check``), so the flow stops at placement when it fails. It fails on:
+
+- an unconstrained timing endpoint,
+- a constraint that matches nothing, seen as an STA ``not found`` warning when the check reads the SDC or in the placement log,
+- a macro that is unplaced, outside the core or overlapping another macro, and
+- a supply pin on no net, or a power grid that ``check_power_grid`` finds open.
+
+Its log, ``4_place_checks.log``, is written only when the checks pass, so the level's abstract and the top wait for it.
 
 Floorplan check
 ---------------

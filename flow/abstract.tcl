@@ -8,5 +8,8 @@ estimate_parasitics -placement
 
 # ABSTRACT AND TIMING VIEW
 # Taken from placement with ideal clocks until the lane is routed, so the top's figures against it are estimates.
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-write_timing_model -library_name ${level}_slow -cell_name $level $build_dir/${level}_slow.lib
+set view $::env(VIEW)
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib

@@ -16,13 +16,19 @@ foreach block $::env(HARD_BLOCKS) {
   read_lef build/$block/$block.lef
 }
 
-# SLOW CORNER
+# TIMING LIBRARIES
+# The flow works at the slow corner. Views of the lane for other corners are written in sessions of their own.
+set corner SS
+if {[info exists ::env(LIB_CORNER)]} {
+  set corner $::env(LIB_CORNER)
+}
 source $platform/liberty_suppressions.tcl
 foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] name date
+    read_liberty $lib_dir/asap7sc7p5t_${name}_${flavour}_${corner}_nldm_$date.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib

@@ -9,8 +9,9 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set flavours {LVT RVT SLVT}
 set cell_libs {}
 foreach flavour $flavours {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] name date
+    lappend cell_libs $lib_dir/asap7sc7p5t_${name}_${flavour}_SS_nldm_$date.lib.gz
   }
   lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
@@ -57,6 +58,11 @@ foreach gate [split [string trim [tee -q -s result.string select -list t:ICGx1_A
   connect -port [lindex [split $gate /] end] SE scan_en
 }
 yosys cd ..
+
+# REGISTER NAMES
+# Flops take the names of the register bits they drive, so that timing paths and equivalence points read as the RTL.
+splitnets
+yosys rename -wire t:*DFF*
 
 # TECHNOLOGY MAPPING
 dfflibmap -liberty $flop_lib {*}$dont_use_args

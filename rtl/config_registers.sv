@@ -67,11 +67,23 @@ module config_registers (
   } write_state_t;
 
   write_state_t write_state;
+  logic         slave_reset;
+  logic         slave_released;
+  logic         address_arrived;       // taken at the last edge
+  logic         address_kept;
   logic         address_held;
+  logic         data_arrived;
+  logic         data_kept;
   logic         data_held;
   logic [9:0]   memory_write_word;     // byte address bits 11:2
+  logic         response_fresh;        // response raised at the last edge
+  logic         response_waiting;
+  logic         response_taken;
   logic         write_response;
+  logic         write_release;
   logic         read_held;
+  logic         read_fresh;
+  logic         read_waiting;
   logic         read_valid;
   logic [9:0]   read_word;
   logic [31:0]  read_data;
@@ -129,6 +141,15 @@ module config_registers (
 
   assign model_error = sphere_total > 11'd128;
 
+  // SLAVE RESET
+  // The synchronized reset is launched on clk, so it is taken into cfg_clk
+  // flops of both senses first. The AXI4-Lite outputs then gate on cfg_clk
+  // flops alone.
+  always_ff @(posedge cfg_clk) begin
+    slave_reset    <= cfg_reset;
+    slave_released <= ~cfg_reset;
+  end
+
   // WRITE ADDRESS AND DATA
   // The capture registers load on every edge while their channel is free and
   // only the held bit depends on the valid, so no port sees more than one cell.
@@ -142,20 +163,44 @@ module config_registers (
     end
   end
 
-  // WRITE CHANNELS
+  // WRITE HANDSHAKES
+  // Each held or valid bit is split into the flop that a handshake sets and
+  // the flop that keeps it, so each port valid or ready meets one gate. The
+  // accepted response frees the channels one edge after its handshake.
+  assign address_held   = address_arrived | address_kept;
+  assign data_held      = data_arrived | data_kept;
+  assign write_response = response_fresh | response_waiting;
+  assign write_release  = write_state == WRITE_RESPOND && response_taken;
+
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (slave_reset) begin
+      address_arrived  <= 1'b0;
+      address_kept     <= 1'b0;
+      data_arrived     <= 1'b0;
+      data_kept        <= 1'b0;
+      response_waiting <= 1'b0;
+      response_taken   <= 1'b0;
+    end else begin
+      address_arrived  <= ~address_held & s_axil_awvalid;
+      address_kept     <= address_held & ~write_release;
+      data_arrived     <= ~data_held & s_axil_wvalid;
+      data_kept        <= data_held & ~write_release;
+      response_waiting <= write_response & ~s_axil_bready;
+      response_taken   <= write_response & s_axil_bready;
+    end
+  end
+
+  // WRITE SEQUENCE
+  always_ff @(posedge cfg_clk) begin
+    if (slave_reset) begin
       write_state          <= WRITE_COLLECT;
-      address_held         <= 1'b0;
-      data_held            <= 1'b0;
       table_write_request  <= 1'b0;
       sphere_write_request <= 1'b0;
-      write_response       <= 1'b0;
+      response_fresh       <= 1'b0;
     end else begin
+      response_fresh <= 1'b0;
       case (write_state)
         WRITE_COLLECT: begin
-          address_held <= address_held | s_axil_awvalid;
-          data_held    <= data_held | s_axil_wvalid;
           if (address_held && data_held) begin
             write_state <= WRITE_WAIT;
           end
@@ -183,23 +228,20 @@ module config_registers (
           if ((table_write_request && table_write_done) || (sphere_write_request && sphere_write_done)) begin
             table_write_request  <= 1'b0;
             sphere_write_request <= 1'b0;
-            write_response       <= 1'b1;
+            response_fresh       <= 1'b1;
             write_state          <= WRITE_RESPOND;
           end
         end
 
         // One more cycle lets the core take its copy before edges may start.
         WRITE_SETTLE: begin
-          write_response <= 1'b1;
-          write_state   <= WRITE_RESPOND;
+          response_fresh <= 1'b1;
+          write_state    <= WRITE_RESPOND;
         end
 
         WRITE_RESPOND: begin
-          if (s_axil_bready) begin
-            write_response <= 1'b0;
-            address_held  <= 1'b0;
-            data_held     <= 1'b0;
-            write_state   <= WRITE_COLLECT;
+          if (response_taken) begin
+            write_state <= WRITE_COLLECT;
           end
         end
 
@@ -210,17 +252,17 @@ module config_registers (
 
   assign write_pending  = (write_state == WRITE_WAIT) || (write_state == WRITE_MEMORY)
                         || (write_state == WRITE_SETTLE);
-  assign s_axil_awready = ~address_held & ~cfg_reset;
-  assign s_axil_wready  = ~data_held & ~cfg_reset;
+  assign s_axil_awready = ~address_held & ~slave_reset;
+  assign s_axil_wready  = ~data_held & ~slave_reset;
   assign memory_write_index = memory_write_word[7:0];
-  assign s_axil_bvalid  = write_response & ~cfg_reset;
+  assign s_axil_bvalid  = write_response & slave_released;
   assign s_axil_bresp   = 2'b00;
 
   // REGISTER WRITES
   assign register_write = write_state == WRITE_WAIT && core_drained && memory_write_word[9:6] == 4'd0;
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (slave_reset) begin
       grid_origin   <= '0;
       base_origin   <= '0;
       link_offset_x <= '0;
@@ -256,7 +298,7 @@ module config_registers (
   // ENABLE
   // Either reset clears it, so the core reset is sampled here as well.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset || core_reset) begin
+    if (slave_reset || core_reset) begin
       enable <= 1'b0;
     end else if (register_write && memory_write_word[5:0] == 6'd0 && memory_write_strobe[0]) begin
       enable <= memory_write_data[0];
@@ -264,6 +306,8 @@ module config_registers (
   end
 
   // READ CHANNELS
+  assign read_valid = read_fresh | read_waiting;
+
   always_ff @(posedge cfg_clk) begin
     if (!read_held && !read_valid) begin
       read_word <= s_axil_araddr[11:2];
@@ -271,20 +315,14 @@ module config_registers (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
-      read_held  <= 1'b0;
-      read_valid <= 1'b0;
+    if (slave_reset) begin
+      read_held    <= 1'b0;
+      read_fresh   <= 1'b0;
+      read_waiting <= 1'b0;
     end else begin
-      if (!read_held && !read_valid) begin
-        read_held <= s_axil_arvalid;
-      end
-      if (read_held) begin
-        read_held  <= 1'b0;
-        read_valid <= 1'b1;
-      end
-      if (read_valid && s_axil_rready) begin
-        read_valid <= 1'b0;
-      end
+      read_held    <= ~read_held & ~read_valid & s_axil_arvalid;
+      read_fresh   <= read_held;
+      read_waiting <= read_valid & ~s_axil_rready;
     end
   end
 
@@ -294,8 +332,8 @@ module config_registers (
     end
   end
 
-  assign s_axil_arready = ~read_held & ~read_valid & ~cfg_reset;
-  assign s_axil_rvalid  = read_valid & ~cfg_reset;
+  assign s_axil_arready = ~read_held & ~read_valid & ~slave_reset;
+  assign s_axil_rvalid  = read_valid & slave_released;
   assign s_axil_rdata   = read_data;
   assign s_axil_rresp   = 2'b00;
 

@@ -29,9 +29,11 @@ module grid_loader (
   output logic         active
 );
 
+  logic         port_released;             // core reset seen low a cycle ago
   logic         beat_clock;
   logic         grid_request;              // a beat waits at the port
   logic         grid_mode;                 // the port is open to a load
+  logic         mode_held;                 // open without a beat taken last cycle
   logic         beat_valid;
   logic         beat_last;
   logic [11:0]  position;                  // beats of this load, 2048 once past the end
@@ -39,9 +41,16 @@ module grid_loader (
   logic         beat_complete;
   logic         beat_broken;
 
+  // PORT RESET
+  // A local copy of the core reset, a cycle late, keeps s_grid_tready one gate
+  // from flops.
+  always_ff @(posedge clk) begin
+    port_released <= ~core_reset;
+  end
+
   // PORT REGISTERS
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (!port_released) begin
       grid_request <= 1'b0;
       beat_valid   <= 1'b0;
     end else begin
@@ -67,17 +76,19 @@ module grid_loader (
   // PORT OWNERSHIP
   // The port opens only once the core has drained and stays open until the
   // load's tlast has passed and no further beat waits, so an edge can never
-  // start while a beat could still be accepted.
+  // start while a beat could still be accepted. A beat waiting at an open
+  // port is exactly what sets beat_valid, so beat_valid carries that term of
+  // the mode and s_grid_tvalid meets one gate before a flop.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      grid_mode <= 1'b0;
+    if (!port_released) begin
+      mode_held <= 1'b0;
     end else begin
-      grid_mode <= (grid_request & core_drained)
-                 | (grid_mode & (s_grid_tvalid | beat_valid | grid_loading));
+      mode_held <= (grid_request & core_drained) | (grid_mode & (beat_valid | grid_loading));
     end
   end
 
-  assign s_grid_tready = grid_mode & ~core_reset;
+  assign grid_mode     = mode_held | beat_valid;
+  assign s_grid_tready = grid_mode & port_released;
   assign grid_hold     = grid_request | grid_mode;
 
   // BEAT COUNT

@@ -116,6 +116,7 @@ module lane #(
   logic [10:0]  grid_write_beat_q;
   logic [127:0] grid_write_data_q;
   logic [47:0]  grid_origin_q;
+  logic [55:0]  link_sphere_count_q;
   logic [38:0]  origin_even_q;
   logic [50:0]  origin_limit_q;
 
@@ -151,13 +152,14 @@ module lane #(
   end
 
   // CONFIGURATION COPY
-  // Taken every cycle; the bounds of the grid split are derived here so that they cost the
-  // address stage nothing.
+  // Taken every cycle; the bounds of the grid split are derived from the registered copy so
+  // that neither the pins nor the address stage carry the adders.
   always_ff @(posedge lane_clock) begin
     grid_origin_q <= grid_origin;
+    link_sphere_count_q <= link_sphere_count;
     for (int a = 0; a < 3; a++) begin
-      origin_even_q[13*a +: 13] <= grid_origin[16*a +: 13] - 13'd256;
-      origin_limit_q[17*a +: 17] <= {grid_origin[16*a+15], grid_origin[16*a +: 16]} + 17'd7936;
+      origin_even_q[13*a +: 13] <= grid_origin_q[16*a +: 13] - 13'd256;
+      origin_limit_q[17*a +: 17] <= {grid_origin_q[16*a+15], grid_origin_q[16*a +: 16]} + 17'd7936;
     end
   end
 
@@ -182,7 +184,7 @@ module lane #(
   ) u_pose_control (
     .clock               (lane_clock),
     .reset               (reset),
-    .link_sphere_count   (link_sphere_count),
+    .link_sphere_count   (link_sphere_count_q),
     .frame_valid         (frame_valid_q),
     .frame_slot          (frame_slot_q),
     .frame_link          (frame_link_q),

@@ -27,9 +27,12 @@ module result_egress (
   } egress_state_t;
 
   egress_state_t egress_state;
+  logic          port_released;  // core reset seen low a cycle ago
   logic          low_return;
   logic          high_return;
   logic          output_valid;
+  logic          output_fresh;   // result loaded at the last edge
+  logic          output_held;    // result offered and not yet taken
   logic          sent;
 
   // BUFFER READS
@@ -66,16 +69,29 @@ module result_egress (
   assign read_request = egress_state != EGRESS_IDLE;
   assign read_word    = egress_state == EGRESS_HIGH;
 
-  // OUTPUT REGISTER
+  // PORT RESET
+  // A local copy of the core reset, a cycle late, keeps m_result_tvalid one
+  // gate from flops.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      output_valid <= 1'b0;
+    port_released <= ~reset;
+  end
+
+  // OUTPUT REGISTER
+  // The valid is split into a fresh and a held flop so that m_result_tready
+  // meets one gate before each flop.
+  always_ff @(posedge clk) begin
+    if (!port_released) begin
+      output_fresh <= 1'b0;
+      output_held  <= 1'b0;
       sent         <= 1'b0;
     end else begin
-      output_valid <= high_return | (output_valid & ~m_result_tready);
+      output_fresh <= high_return;
+      output_held  <= output_valid & ~m_result_tready;
       sent         <= output_valid & m_result_tready;
     end
   end
+
+  assign output_valid = output_fresh | output_held;
 
   always_ff @(posedge clk) begin
     if (low_return) begin
@@ -86,7 +102,7 @@ module result_egress (
     end
   end
 
-  assign m_result_tvalid = output_valid & ~reset;
+  assign m_result_tvalid = output_valid & port_released;
 
   // RESULT COUNT
   always_ff @(posedge core_clock) begin

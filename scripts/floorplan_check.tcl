@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Routing limits of the requirements, by level
+# Routing limits of the requirements, by level, for signals and for supplies
 set layer_limits {lane M6 edge_validator M7}
+set supply_limits {lane M6 edge_validator M9}
 
 set failures 0
 proc report {rule ok message} {
@@ -209,15 +210,17 @@ if {[catch {
   set limit_level [[$tech findLayer $limit] getRoutingLevel]
   report routing_setting [expr {[[$tech findLayer $max_routing_layer] getRoutingLevel] <= $limit_level}] \
     "flow routes up to $max_routing_layer, limit $limit"
+  set supply_level [[$tech findLayer [dict get $supply_limits $level]] getRoutingLevel]
   set high 0
   foreach bterm [$block getBTerms] {
+    set top_level [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $limit_level}]
     foreach bpin [$bterm getBPins] {
       foreach shape [$bpin getBoxes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} { incr high }
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high }
       }
     }
   }
-  report pin_layers [expr {$high == 0}] "$high pin shapes above $limit"
+  report pin_layers [expr {$high == 0}] "$high pin shapes above $limit (supplies [dict get $supply_limits $level])"
 } message]} {
   report routing_layers 0 "could not run: $message"
 }

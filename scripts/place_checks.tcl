@@ -5,8 +5,6 @@ sta::redirect_string_begin
 read_sdc constraints/${level}_func.sdc
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 set failures {}
 set block [ord::get_db_block]
@@ -23,17 +21,15 @@ foreach message [lsort -unique $unmatched] {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup prints nothing when every endpoint is constrained, so any line from it fails.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [string trim [sta::redirect_string_end]]
 set unconstrained 0
-foreach path [sta::find_timing_paths -unconstrained -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  if {[$path slack] > 1e20} {
-    incr unconstrained
-    if {$unconstrained <= 10} {
-      puts "unconstrained: [get_full_name [$path pin]]"
-    }
-  }
-}
-if {$unconstrained > 0} {
-  lappend failures "$unconstrained unconstrained endpoints"
+if {$setup_messages ne ""} {
+  puts $setup_messages
+  regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_messages -> unconstrained
+  lappend failures "check_setup: [lindex [split $setup_messages \n] 0]"
 }
 
 # MACROS

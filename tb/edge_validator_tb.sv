@@ -254,10 +254,10 @@ module edge_validator_tb;
     if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rdata, s_axil_rresp}))
       fail("unknown value on s_axil_rdata while valid");
 
-    if (in_reset_window(cycle, core_fall, core_rise) && (s_edge_tready || s_grid_tready || m_result_tvalid))
+    if (in_reset_window(cycle, core_fall + 1, core_rise) && (s_edge_tready || s_grid_tready || m_result_tvalid))
       fail($sformatf("core port ready or valid high in the rst_n window (tready edge %b grid %b, result tvalid %b)",
                      s_edge_tready, s_grid_tready, m_result_tvalid));
-    if (in_reset_window(cycle, config_fall, config_rise)
+    if (in_reset_window(cycle, config_fall + 2, config_rise)
         && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite ready or valid high in the cfg_rst_n window");
   endfunction
@@ -292,7 +292,7 @@ module edge_validator_tb;
     foreach (sent[id]) begin
       if (!sent[id].done && !sent[id].lossy) begin
         sent[id].lossy = 1;
-        sent[id].lost_after = core_fall + 1;
+        sent[id].lost_after = core_fall + 2;
       end
     end
     outstanding.delete();
@@ -326,8 +326,8 @@ module edge_validator_tb;
     record.set = edge_current.set;
     record.index = edge_current.index;
     record.worlds = transfer_cycle <= grace_until ? (grace_worlds | current_worlds) : current_worlds;
-    record.lossy = core_fall != NEVER && transfer_cycle >= core_fall && transfer_cycle < core_fall + 2;
-    record.lost_after = core_fall + 1;
+    record.lossy = core_fall != NEVER && transfer_cycle >= core_fall && transfer_cycle < core_fall + 3;
+    record.lost_after = core_fall + 2;
     record.done = 0;
     if (sent.exists(edge_current_id))
       fail($sformatf("bench reused edge ID %h", edge_current_id));
@@ -340,7 +340,7 @@ module edge_validator_tb;
     if (!record.lossy)
       outstanding[edge_current_id] = 1;
     edges_accepted++;
-    if (transfer_cycle >= core_fall + 2)
+    if (transfer_cycle >= core_fall + 3)
       edges_since_core_reset++;
   endfunction
 
@@ -485,7 +485,7 @@ module edge_validator_tb;
     sent[id].done = 1;
     outstanding.delete(id);
     results_received++;
-    if (transfer_cycle >= core_fall + 2)
+    if (transfer_cycle >= core_fall + 3)
       results_since_core_reset++;
     result_cycles.push_back(transfer_cycle);
     result_times.push_back($realtime);

@@ -62,20 +62,12 @@ if {[llength $queue] != 1 || [llength $tables] != 2} {
   error "expected one edge queue and two 256x32 memories, found [llength $queue] and [llength $tables]"
 }
 
-# The sine table and the result buffer share a master. The one whose read data reaches a top output is the buffer.
-set buffer ""
-foreach name $tables {
-  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  foreach endpoint [get_fanout -from $outputs -flat -endpoints_only] {
-    if {[get_property $endpoint object_type] eq "port"} {
-      set buffer $name
-    }
-  }
-}
-if {$buffer eq ""} {
-  set buffer [lindex $tables end]
-}
+# The sine table and the result buffer share a master, and the buffer is the one inside the result path.
+set buffer [lsearch -inline -glob $tables *result*]
 set sine [lsearch -inline -not -exact $tables $buffer]
+if {$buffer eq "" || $sine eq ""} {
+  error "cannot tell the result buffer from the sine table among $tables"
+}
 
 lassign [master_size fakeram7_64x256] queue_width queue_height
 place_fixed [lindex $queue 0] R0 [snap [expr {$core_west + $port_band}] 0.054 down] \

@@ -6,8 +6,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # CELL GRID AND MESH
 # Rails and M5 and M6 straps in the strip and the channels, cut at the lanes by their obstructions. M7 straps run
-# over everything and land on the lanes' M6 pins. M8 and M9 follow the bump rows and columns.
-define_pdn_grid -name core
+# over everything and land on the lanes' M6 pins. M8 and M9 follow the bump rows and columns,
+# and the M9 straps are the block's supply pins under the bumps.
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3

@@ -1,11 +1,11 @@
 # FLOORPLAN
 # Four lanes in a row with 12 um channels, and a strip for the top's logic and memories 12 um above them.
 # Lane origins sit on a 0.432 um grid, so the lanes' pins land on the top's M5 tracks and cell sites.
-set die_area {0 0 736.2 276.0}
-set core_area {1.08 1.08 735.12 274.92}
+set die_area {0 0 693.036 263.52}
+set core_area {1.08 1.08 691.956 262.44}
 set lane_west 6.048
 set lane_south 4.32
-set lane_pitch 184.032
+set lane_pitch 173.232
 set strip_gap 12.0
 set utilization_target {}
 set utilization_tolerance 5.0

@@ -83,31 +83,36 @@ foreach column {A B C D} {
 }
 
 # FRAME AND SPHERE MEMORIES
-# One row along the north edge, centred over the channels. The frame memories west of the centre face east and the
-# sphere memories east of it face west, so the transform logic between them reaches all five.
+# The columns take 168 um of the core's height, which leaves no row of register files above them. The memories stand
+# instead in stacks at the north end of the channels, against the outer columns, with their pins facing the
+# transform logic in the middle. The sphere memories are in the west channel under the sphere write pins and the
+# frame memories in the east channel under the frame broadcast pins. The strip between a stack and its column holds
+# that column's byte selection.
 set regfiles [instances_of fakeregfile_64x64]
 if {[llength $regfiles] != 5} {
   error "expected 5 frame and sphere memories, found [llength $regfiles]"
 }
 set spheres [lsearch -all -inline -glob $regfiles *sphere*]
-set frames [lsearch -all -inline -not -glob $regfiles *sphere*]
-if {[llength $spheres] != 2} {
-  set frames [lrange $regfiles 0 2]
-  set spheres [lrange $regfiles 3 4]
+set frames [lsearch -all -inline -glob $regfiles *frame*]
+if {[llength $spheres] != 2 || [llength $frames] != 3} {
+  error "cannot tell the sphere memories from the frame memories among $regfiles"
 }
 
+# The strip between a stack and its column is two M5 strap pitches wide inside the halos. At 5 um its rows missed
+# the VSS straps.
 lassign [master_size fakeregfile_64x64] regfile_width regfile_height
-set regfile_gap 12.0
-set middle_gap 20.0
-set row_width [expr {5 * $regfile_width + 3 * $regfile_gap + $middle_gap}]
-set x [expr {($core_west + $core_east - $row_width) / 2}]
-set regfile_south [snap [expr {$core_north - $regfile_height}] 0.048 down]
-foreach name $frames {
-  place_memory $name MY [snap $x 0.054 down] $regfile_south
-  set x [expr {$x + $regfile_width + $regfile_gap}]
-}
-set x [expr {$x - $regfile_gap + $middle_gap}]
+set column_gap [expr {2 * $macro_halo + 2 * $m5_pitch}]
+set stack_gap [expr {2 * $macro_halo}]
+set sphere_west [snap [expr {$column_west(A) + $grid_width + $column_gap}] 0.054 up]
+set frame_west [snap [expr {$column_west(D) - $column_gap - $regfile_width}] 0.054 down]
+
+set y [expr {$core_north - $regfile_height}]
 foreach name $spheres {
-  place_memory $name R0 [snap $x 0.054 down] $regfile_south
-  set x [expr {$x + $regfile_width + $regfile_gap}]
+  place_memory $name MY $sphere_west [snap $y 0.048 down]
+  set y [expr {$y - $regfile_height - $stack_gap}]
+}
+set y [expr {$core_north - $regfile_height}]
+foreach name $frames {
+  place_memory $name R0 $frame_west [snap $y 0.048 down]
+  set y [expr {$y - $regfile_height - $stack_gap}]
 }

@@ -1,7 +1,8 @@
 # FLOORPLAN
-# 1:1.2 rectangle holding 12,400 um2 of memories and about 6,000 um2 of cells at 52%
-set die_area {0 0 172.044 205.74}
-set core_area {1.08 1.08 170.964 204.66}
+# 1:1.2 rectangle holding 12,400 um2 of memories and about 3,400 um2 of placed cells and taps at 52%. The width plus
+# the top's 11.988 um channel is a multiple of 0.432 um, so the lanes' pins land on the top's tracks.
+set die_area {0 0 161.244 193.32}
+set core_area {1.08 1.08 160.164 192.24}
 set utilization_target 52.0
 set utilization_tolerance 5.0
 set macro_halo 2.0
