@@ -125,3 +125,9 @@ ci-lane: lane-place lane-place-check lane-check lane-check-bad
 ci-early: build/lane/4_place.odb build/$(top)/1_synth.v
 	signoff run signoff/lane.toml --early build/lane/4_place.odb --out build/signoff/ci_lane_early
 	signoff run signoff/$(top).toml --early build/$(top)/1_synth.v --out build/signoff/ci_top_early
+
+# TEST CASES
+# The generated files are committed; this target writes them again from the reference model.
+.PHONY: cases
+cases:
+	python3 model/make_cases.py tests/cases

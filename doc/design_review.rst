@@ -70,7 +70,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
    * - DR-12
      - The queue macro is 46.8 um and the table and buffer 42 um tall with pins on a tall edge, too tall for a shorter strip.
      - medium
-     - Strip about 52 um, die about 736 by 276 um.
+     - Strip about 52 um (52.8 um as built), die about 736 by 276 um for the two-sphere lane and 693.0 by 263.5 um for the one-sphere lane.
      - floorplan stage with legal macros, held by the floorplan check in CI
    * - DR-13
      - 587 um from the clock pin to the farthest grid macro through three gates gives about 760 ps with the platform's clock wire RC.

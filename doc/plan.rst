@@ -155,12 +155,14 @@ Floorplan
 Lane
 ~~~~
 
-The lane's macros take 12,400 um2: sixteen 256x64 grid macros of 16.72 x 42.0 um and five 64x64 register files of 8.36 x 28.0 um. With about 6,000 um2 of cells, 52% utilization gives a core of about 35,400 um2, which at 1:1.2 is about 172 um wide by 206 um tall. All lane pins are on the north edge. The frame and sphere memories sit near the north edge beside the transform logic. The grid macros stand in four columns of four in the southern part, each column's pin edge facing one of two logic channels, and each channel holds one lookup pipe's read logic. The lane routes on M1 to M6 and its supply pins are on M6.
+The lane's macros take 12,406 um2: sixteen 256x64 grid macros of 16.72 x 42.0 um and five 64x64 register files of 8.36 x 28.0 um. The plan sized the lane for about 6,000 um2 of cells, 172 by 206 um. At one sphere a cycle the lane synthesizes to 3,189 um2 of cells, and taps and placement repair add about 220 um2, so 52% utilization needs a core of about 30,400 um2. At 1:1.2 that is a die of 161.2 by 193.3 um, with a 1.08 um core inset.
+
+All lane pins are on the north edge. The grid macros stand in four columns of four from the south edge of the core, 168 um tall, each column's pin edge facing one of two logic channels of about 44 um. A core 191 um tall leaves no room for a row of register files above the columns, so they stand in two stacks at the north ends of the channels, against the outer columns, with their pins facing the middle of the lane. The two sphere memories are in the west channel, under the sphere-write pins, and the three frame memories in the east channel, under the frame-broadcast pins. With one lookup pipe, each channel holds the byte selection of its two columns, and the far channel's bytes cross the middle columns on M5 and M6. The lane routes on M1 to M6 and its supply pins are on M6.
 
 Top
 ~~~
 
-The four lanes stand in one row with 12 um channels between them (4 x 172 + 3 x 12 = 724 um), under a strip about 52 um tall along the north edge for the top's logic and its three macros. The strip must hold the 46.8 um queue macro and the 42 um table and buffer macros with their pin edges vertical. The die is about 736 um by 276 um. The edge and grid ports sit at the west end of the strip's edge, the result port at its east end, and AXI4-Lite, clock and test on the north edge. The queue and grid loader are at the west end, the scheduler and kinematics engine in the middle, so the broadcast reaches each lane within about 370 um, and the result path and buffer at the east end. The top routes on M1 to M7, with M7 crossing the lanes.
+The four lanes stand in one row with 12 um channels between them (lane pitch 173.2 um, so the lanes' pins fall on the top's M5 tracks), under a strip 52.8 um tall along the north edge for the top's logic and its three macros. The strip must hold the 46.8 um queue macro and the 42 um table and buffer macros with their pin edges vertical. The die is 693.0 by 263.5 um. The edge and grid ports sit at the west end of the strip's edge, the result port at its east end, and AXI4-Lite, clock and test on the north edge. The queue and grid loader are at the west end, the scheduler and kinematics engine in the middle, so the broadcast reaches each lane within about 350 um, and the result path and buffer at the east end. The top routes on M1 to M7, with M7 crossing the lanes.
 
 Power
 ~~~~~
