@@ -54,3 +54,15 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so hold, ov
      - not run
      - not run
      - ``top_place_1.rst``
+   * - L3
+     - lane
+     - one sphere a cycle, configuration registered at the pins
+     - placement
+     - 26,005
+     - 15,850 with the memories, 52.0% utilization
+     - +86.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - ``lane_place_3.rst``
