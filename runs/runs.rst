@@ -66,3 +66,15 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so hold, ov
      - not run
      - not run
      - ``lane_place_3.rst``
+   * - T2
+     - top
+     - after the size reduction and the port fix, lane views from L3
+     - placement (its check fails on the lanes' scan outputs)
+     - 52,508
+     - 134,212 with the lanes, 74% of the die
+     - -22.6
+     - -22.6
+     - not run
+     - not run
+     - not run
+     - ``top_place_2.rst``

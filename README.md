@@ -12,15 +12,15 @@ Figures come from the runs in `runs/` (placement, ideal clocks, SS with 5% derat
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane -15.1 ps placed (before the configuration registers at its pins); top -280.8 ps placed before its port fix, +74.2 ps before placement after it | runs L3, T2; synthesis STA |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane +86.1 ps placed; top -22.6 ps placed (one endpoint) | runs L3, T2 |
 | Throughput | 8 cycles a pose (16 at one sphere a cycle) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
-| Lane cells | 25,000 planned, lock 50,000 | 25,629 (synthesis, one sphere a cycle); 51,601 at two | runs L3, L2 |
-| Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508, of which 47,580 logic | top synthesis after the port fix |
-| Partition utilization | about 52%, 1:1.2 | 52.0%, 161.2 x 193.3 um | run L3 |
+| Lane cells | 25,000 planned, lock 50,000 | 26,005 (one sphere a cycle); 51,601 at two | runs L3, L2 |
+| Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508, of which 47,580 logic | run T2 |
+| Partition utilization | about 52%, 1:1.2 | 52%, 161.2 x 193.3 um | run L3 |
 | Top channels | at most 12 um | 11.988 um | run L3 floorplan |
 | SLVT share | at most 28% | lane 11.1%, top 23.9% | runs L2, T1 |
 | Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | not built | |
-| I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival`; not yet met at the top | run T2 |
+| I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival`; no port path among the failing ones | run T2 |
 | Idle and one-lane power | 15% and 40% of full load | not measured | |
 | Static IR drop | 3% at 1.25 x full load (1.8% top, 0.6% lane at 1.0 x) | not measured | |
 | Layers | lane M1-M6, top M1-M7, M8-M9 power | set in the flow and held by the floorplan check; not routed | |
@@ -35,7 +35,7 @@ Closed so far: the specification and review table, the reference model, the full
 Open:
 
 - The lane is built at one sphere a cycle, the value whose size comes nearest the plan's 25,000 cells. The locked throughput goal of 8 cycles a pose then stays open at 16, which the requirements give for one sphere a cycle (`signoff/pending`).
-- Placed timing: the top's last placement predates its port fix, and the lane misses by 15 ps on its configuration pins, now registered. Both are being run again.
+- Placed timing at the top misses by 22.6 ps on one endpoint, the edge queue's occupancy count behind the queue macro's read data (run T2). The lane meets with +86.1 ps (run L3). Neither has a clock tree yet.
 - The top's placement check fails on the sixteen lane `scan_out` pins, which the lane ties low until scan is inserted, so its timing model has no arc to them.
 - Scan insertion, the clock trees, routing, GDS, the hand-off views, the whole `signoff` runs, the project's own scripts (flat timing, insertion and skew, SLVT share, power figures, IR maps, scan shift and four-state simulation) and coverage are not done. `signoff/pending` lists each check with its reason.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
