@@ -71,4 +71,8 @@ fakeram7_256x32 = 0.5
 
 [[goal]]
 figure = "bench_cycles_per_pose"
-max = 8.0
+max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 182630

@@ -27,3 +27,7 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 1.0
 fakeregfile_64x64 = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 31172
