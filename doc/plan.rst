@@ -96,7 +96,7 @@ The number of spheres a lane places each cycle, ``SPHERES_PER_CYCLE``, sets both
      - 49,968
      - 8
 
-The plan estimated 25,000 cells a lane, and one sphere a cycle comes nearest to it, so the lane is built with ``SPHERES_PER_CYCLE`` = 1 (see also Bank choice and conflicts below). The transform is most of the difference: at two spheres a cycle it forms 18 products a cycle, and the grant queue and the second lookup pipe add about 9,000 cells. The locked throughput goal of 8 cycles a pose holds only at two spheres a cycle, so it stays open at 16 (see the README). The RTL keeps both settings, and the top is sized for two.
+The plan estimated 25,000 cells a lane, and one sphere a cycle comes nearest to it, so the lane is built with ``SPHERES_PER_CYCLE`` = 1 (see also Bank choice and conflicts below). The transform is most of the difference: at two spheres a cycle it forms 18 products a cycle, and the grant queue and the second lookup pipe add about 9,000 cells. The locked throughput goal is 16 cycles a pose, the figure for one sphere a cycle. The RTL keeps both settings, and the top is sized for two.
 
 The engine needs 7 frames a pose, and at one frame a cycle gives 7 cycles a pose, so it keeps ahead of either setting. The table is read once per link step, one read a cycle.
 
