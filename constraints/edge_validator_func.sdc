@@ -88,6 +88,12 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# A lane's scan inputs reach only the SI pins of its first chain flops, which scan_en at 0 deselects, but the lane's
+# timing view keeps the SI setup checks, so they are false in this mode. The lane's rtl and equiv checks hold scan_en
+# at 0 and prove that no register's next state reads a scan input, and the testbench drives the scan inputs at
+# random. The hold checks stay.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins u_lane*/scan_in*]
+
 # RESETS
 set resets [get_ports {rst_n cfg_rst_n}]
 set_input_delay {*}$core 0 $resets

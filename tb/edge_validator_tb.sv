@@ -89,6 +89,7 @@ module edge_validator_tb;
 
   logic         clk = 0;
   logic         system_clk = 0;       // the AXI4-Lite master's 500 MHz clock
+  logic [19:0]  scan_noise = '0;      // scan inputs, don't-care with scan_en low
   logic         cfg_phase = 0;
   logic         rst_n = 0;
   logic         cfg_rst_n = 0;
@@ -161,7 +162,7 @@ module edge_validator_tb;
     .s_axil_rresp    (s_axil_rresp),
     .scan_en         (1'b0),
     .test_mode       (test_mode),
-    .scan_in         (20'b0),
+    .scan_in         (scan_noise),
     .scan_out        (scan_out)
   );
 
@@ -197,6 +198,15 @@ module edge_validator_tb;
   endfunction
 
   // CLOCKS
+
+  // SCAN INPUT NOISE
+  // With scan_en low the scan inputs must not reach any register, so they toggle at random in every run but the
+  // power windows' runs, where they stay low as in the chip.
+  always @(negedge clk) begin
+    if (test_name != "workload" && test_name != "idle_wake") begin
+      scan_noise <= 20'($urandom);
+    end
+  end
 
   initial begin : CLOCK_GENERATOR
     real period_ns;

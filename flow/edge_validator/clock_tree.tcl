@@ -283,11 +283,12 @@ add_buffer clock_core_root $clock_trunk_buffer $chain_x $chain_y [lmap name [dic
   input_of [lindex [dict get $branches $name] 0]
 }]
 
-# The configuration gate is behind a chain of its own from the root, which delays its whole domain.
+# The configuration gate hangs on the root itself, and its domain's delay is in the chains below it. A generated
+# clock takes the slow corner's latency up to its gate at every corner of a session with several, so with the
+# chain ahead of the gate (run T5) the tree stage's hold repair saw the configuration registers 200 ps late at FF
+# and chased misses that one corner alone does not have.
 add_buffer clock_root $clock_trunk_buffer $chain_x $chain_y [concat [list [input_of $cfg_gate]] \
   [lmap name [concat [dict keys $branches root_*] gate_enables] {input_of [lindex [dict get $branches $name] 0]}]]
-set cfg_head [add_buffer clock_cfg_gate_0 $clock_delay_buffer $chain_x $chain_y [list [input_of $cfg_gate]]]
-dict set branches cfg_gate [list $cfg_head $chain_x $chain_y 0]
 
 # BRANCH TREES
 # The builder makes a tree on each branch net and on every gated net below it, and nothing on the trunk or the
@@ -323,8 +324,7 @@ detailed_placement
 
 # CHAIN LENGTHS
 # Each branch's chain is sized until its sinks' mean arrival at SS is within half a stage of the lanes' mean register
-# arrival, the lane pin arrival plus the lanes' internal latency. The configuration domain's two branches are brought
-# together first, and the chain ahead of its gate then moves both. A stage's delay is taken from the last change of
+# arrival, the lane pin arrival plus the lanes' internal latency. A stage's delay is taken from the last change of
 # the chain, or from one stage before any change.
 proc resize {name count} {
   lassign [dict get $::branches $name] head x y length
@@ -393,15 +393,9 @@ proc size_chains {passes} {
 
     set means {}
     dict for {name branch} $::branches {
-      if {$name eq "cfg_gate"} continue
       dict set means $name [mean_arrival [branch_sinks $name]]
     }
-    set cfg_latest [tcl::mathfunc::max {*}[dict values [dict filter $means key cfg_*]]]
-    set goals [dict map {name mean} $means {
-      expr {[string match cfg_* $name] ? $cfg_latest : $target}
-    }]
-    dict set means cfg_gate $cfg_latest
-    dict set goals cfg_gate $target
+    set goals [dict map {name mean} $means {set target}]
 
     set changed 0
     dict for {name mean} $means {
@@ -477,7 +471,6 @@ size_chains $chain_passes
 measure
 report_arrivals "lane clock pins" $lane_pins
 foreach name [dict keys $branches] {
-  if {$name eq "cfg_gate"} continue
   report_arrivals $name [branch_sinks $name]
 }
 set own [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]

@@ -55,9 +55,8 @@ set trunk_height 6.0         ;# um above the lane clock pins, in the channel und
 set chain_passes 3
 set hold_margin 15
 
-# The top's registers waited up to 1.2 ns behind the builder's delay chains in run T4, and repair on that tree made
-# no progress in fifteen minutes from -960 ps, so that pass routed the tree unrepaired.
-set repair_after_tree {}
+# The builder's own tree (run T4) left -960 ps that repair could not move. On the own tree repair converges.
+set repair_after_tree {setup hold}
 
 # ROUTING
 # M7 crosses the lanes; M2 and M3 keep part of their tracks for pin access.
