@@ -30,8 +30,12 @@ stage_top = LEVEL=$(top) BUILD_DIR=build/$(top) HARD_BLOCKS=lane
 .PHONY: all lane top clean-lane clean-top lane-synth lane-floorplan lane-pdn lane-place lane-place-check lane-abstract \
   lane-check lane-check-bad lane-images top-synth top-floorplan top-pdn top-place top-place-check top-check top-images \
   FORCE
-.SECONDARY:
 .DELETE_ON_ERROR:
+
+# No file is intermediate, so make judges a stamp by its own date and makes a missing checkpoint again. With
+# .SECONDARY it looked through a stamp to FORCE when it reached an existing checkpoint from a target that had to be
+# made, and top-views wrote the lane's views again on an unchanged build.
+.NOTINTERMEDIATE:
 
 all: lane-place top-place
 
@@ -178,9 +182,9 @@ build/%/4_place_checks.log: build/%/4_place.odb $(call stamps,scripts/place_chec
 	$(stage_env) $(OPENROAD) scripts/place_checks.tcl > $@.part || (cat $@.part; false)
 	mv $@.part $@
 
-# LANE ABSTRACT
-# Written from the routed lane and its parasitics, one session for each corner, since a session with several gives
-# every view the slow clock-to-output.
+# ABSTRACTS AND TIMING VIEWS
+# Written from a level's final database and parasitics, one session for each corner, since a session with several
+# gives every view the slow clock-to-output. The top's sessions read the lane's view of the same corner.
 build/lane/lane.lef build/lane/lane_slow.lib &: build/lane/6_final.odb $(call stamps,flow/abstract.tcl)
 	$(stage_lane) VIEW=slow LIB_CORNER=SS $(OPENROAD) flow/abstract.tcl > build/lane/abstract_slow.log
 
@@ -189,6 +193,16 @@ build/lane/lane_typical.lib: build/lane/6_final.odb $(call stamps,flow/abstract.
 
 build/lane/lane_fast.lib: build/lane/6_final.odb $(call stamps,flow/abstract.tcl)
 	$(stage_lane) VIEW=fast LIB_CORNER=FF $(OPENROAD) flow/abstract.tcl > build/lane/abstract_fast.log
+
+build/$(top)/$(top).lef build/$(top)/$(top)_slow.lib &: build/$(top)/6_final.odb build/lane/lane_slow.lib \
+  $(call stamps,flow/abstract.tcl)
+	$(stage_top) VIEW=slow LIB_CORNER=SS $(OPENROAD) flow/abstract.tcl > build/$(top)/abstract_slow.log
+
+build/$(top)/$(top)_typical.lib: build/$(top)/6_final.odb build/lane/lane_typical.lib $(call stamps,flow/abstract.tcl)
+	$(stage_top) VIEW=typical LIB_CORNER=TT $(OPENROAD) flow/abstract.tcl > build/$(top)/abstract_typical.log
+
+build/$(top)/$(top)_fast.lib: build/$(top)/6_final.odb build/lane/lane_fast.lib $(call stamps,flow/abstract.tcl)
+	$(stage_top) VIEW=fast LIB_CORNER=FF $(OPENROAD) flow/abstract.tcl > build/$(top)/abstract_fast.log
 
 clean-lane:
 	rm -rf build/lane
@@ -290,12 +304,59 @@ activity-bad:
 	! scripts/power_activity.sh build/$(top)/6_final.v tests/cases/power_lane_silent.v $(power)/activity_bad
 
 # HAND-OFF VIEWS
-# The lane's views for chip integration: abstract, timing at each corner, netlist, parasitics, layout and the SDC
-# of each mode, which is read as committed.
-.PHONY: lane-views top-views signoff lane-signoff top-signoff own-checks
-lane-views: build/lane/lane.lef build/lane/lane_slow.lib build/lane/lane_typical.lib build/lane/lane_fast.lib \
-  build/lane/6_final.v build/lane/6_final.spef build/lane/6_final.gds
-top-views: build/$(top)/6_final.v build/$(top)/6_final.spef build/$(top)/6_final.gds
+# Each level's abstract, timing at each corner, final netlist, parasitics, layout and the SDC of each mode, under
+# build/views with the level's name. Built files are linked rather than copied, because the top's stream and
+# parasitics take several hundred megabytes. The platform has one set of extraction rules, so each corner's
+# parasitics are the same extraction under the corner's name.
+.PHONY: views lane-views top-views gds-check-bad signoff lane-signoff top-signoff own-checks
+PYTHON_EXE ?= python3
+views = build/views
+view_corners = slow typical fast
+level_views = $(addprefix $(views)/$(1),.lef .v .gds _func.sdc _shift.sdc \
+  $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef))
+
+views: lane-views top-views
+lane-views: $(call level_views,lane) build/lane/gds_check.log
+top-views: $(call level_views,$(top)) build/$(top)/gds_check.log
+
+$(addprefix $(views)/lane,.lef $(foreach corner,$(view_corners),_$(corner).lib)): $(views)/%: build/lane/%
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(addprefix $(views)/$(top),.lef $(foreach corner,$(view_corners),_$(corner).lib)): $(views)/%: build/$(top)/%
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(views)/%.v: build/%/6_final.v
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(views)/%.gds: build/%/6_final.gds
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(views)/%_slow.spef $(views)/%_typical.spef $(views)/%_fast.spef: build/%/6_final.spef
+	mkdir -p $(@D)
+	for corner in $(view_corners); do ln -f $< $(views)/$*_$$corner.spef; done
+
+$(views)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# A lane cell in the stream must hold the lane's layout, not an empty outline, and the memories must be empty cells,
+# since the platform has no layout for them. The log takes its name only when the check passes.
+build/%/gds_check.log: build/%/6_final.gds $(call stamps,scripts/gds_check.py)
+	HARD_BLOCKS="$($*_HARD_BLOCKS)" $(PYTHON_EXE) scripts/gds_check.py $< $* > $@.part || (tail -n 5 $@.part; false)
+	mv $@.part $@
+
+# The check must fail on the top's stream with a lane cell cut to its outline, a wire above M6 in it and a shape in
+# one memory, and name each of the three.
+gds-check-bad: build/$(top)/6_final.gds
+	! HARD_BLOCKS=lane CHECK_CASE=tests/cases/gds_lane_outline.py $(PYTHON_EXE) scripts/gds_check.py $< $(top) \
+	  > build/$(top)/gds_check_bad.log
+	grep -q "^FAIL lane has no cells" build/$(top)/gds_check_bad.log
+	grep -q "^FAIL lane has shapes on M7" build/$(top)/gds_check_bad.log
+	grep -q "^FAIL fakeram7_256x32 has layout" build/$(top)/gds_check_bad.log
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on the lane and then on the top, and the
@@ -309,8 +370,8 @@ top-signoff: top-views build/$(top)/bumps.toml | lane-signoff
 	signoff run signoff/$(top).toml --out build/signoff/$(top)
 
 own-checks: lane-check top-check lane-check-bad lane-place-check-bad lane-scan lane-scan-bad top-scan \
-  flat-checks flat-checks-bad four-state four-state-bad four-state-final power-figures ir-lane ir-top power-bad \
-  ir-bad activity-bad
+  gds-check-bad flat-checks flat-checks-bad four-state four-state-bad four-state-final power-figures ir-lane ir-top \
+  power-bad ir-bad activity-bad
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the lane's flow; both must pass.

@@ -20,12 +20,17 @@ if {$cfg_gate eq ""} {
   error "no clock gate in the clock and reset unit is enabled from cfg_phase"
 }
 
-# The gate passes one high phase of clk in every two periods, so the generated clock follows source edges 1, 2 and 5
-# and its falling edge stays where the gate puts it.
-create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} \
-  [get_pins -of_objects $cfg_gate -filter "lib_pin_name == GCLK"]
-set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
-set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+# The block's timing views are written without cfg_clk (timing_view set), because write_timing_model makes no arcs
+# against a clock defined inside the block. clk then reaches the configuration registers through the gate, and the
+# views time the AXI4-Lite ports against clk.
+if {![info exists ::timing_view]} {
+  # The gate passes one high phase of clk in every two periods, so the generated clock follows source edges 1, 2
+  # and 5 and its falling edge stays where the gate puts it.
+  create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} \
+    [get_pins -of_objects $cfg_gate -filter "lib_pin_name == GCLK"]
+  set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+  set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+}
 
 # CASE ANALYSIS
 # Functional mode holds scan shifting and the test controls off.
@@ -41,13 +46,20 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without drivers (timing_view set), since write_timing_model would count the
+# clock port's driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set config [at_mean_arrival cfg_clk]
+set config $core
+if {![info exists ::timing_view]} {
+  set config [at_mean_arrival cfg_clk]
+}
 
 # Edge descriptors
 set edge_in [get_ports {s_edge_tvalid s_edge_tdata*}]

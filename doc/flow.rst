@@ -8,7 +8,7 @@ Each level has one SDC for each mode, in ``constraints/``. Times are in ps and l
 
 Functional mode runs ``clk`` at 1.0 ns with ``scan_en`` and ``test_mode`` held at 0 by case analysis. The top finds the ``cfg_clk`` gate by query: it is the clock gate in ``clock_reset`` whose enable register is loaded from ``cfg_phase``. The generated clock sits on the gate's output and follows source edges 1, 2 and 5, a 2 ns period with the one 500 ps high phase that the gate passes. Shift mode runs ``scan_clk`` at 10 ns on the ``clk`` pin with ``scan_en`` and ``test_mode`` held at 1.
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. The lane's functional SDC leaves the drivers out when ``::timing_view`` is set, which only the writer of the lane's timing views does (see Lane views).
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. Both functional SDCs leave the drivers out when ``::timing_view`` is set, which only the writer of the timing views does, and the top's then also leaves out ``cfg_clk`` (see Views).
 
 Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` from the sign-off command's ``sdc.tcl``). Before the clock tree the clocks are ideal and the delays count from the clock edge. From the tree stage on, each script sets ``::clock_tree_built`` before it reads the SDC. The clocks then propagate, and each port delay takes as its reference the register whose arrival is nearest the mean, so a budget follows the tree's latency, to which the neighbours balance theirs. The flow's sessions leave the memories and the hardened lane out of the mean, and the flat timing takes the registers of both levels.
 
@@ -97,25 +97,25 @@ The flow is Yosys and OpenROAD Tcl, one script per stage, each writing a checkpo
    * - ``lane-route``, ``top-route``
      - KLayout ``def2stream.py``
      - ``6_final.gds``
-   * - ``lane-abstract``
+   * - ``lane-abstract``, and ``top-views`` for the top
      - ``flow/abstract.tcl``
-     - ``lane.lef``, ``lane_slow.lib``, ``lane_typical.lib``, ``lane_fast.lib``
+     - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
    * - none (top)
      - ``scripts/bumps.tcl``
      - ``bumps.txt``, ``bumps.toml``
    * - ``lane-images``, ``top-images``
      - ``flow/images.tcl`` (``STAGE`` picks the database)
      - ``4_place.png``, ``4_place_grid.png``
-   * - ``lane-views``, ``top-views``
-     - the stages above
-     - the hand-off views: LEF, Liberty at three corners, netlist, SPEF and GDS
+   * - ``views`` (``lane-views``, ``top-views``)
+     - the stages above and ``scripts/gds_check.py``
+     - the hand-off views in ``build/views/``, and ``gds_check.log``
    * - ``signoff``
      - ``signoff run`` on the lane and then the top, and the own checks
      - ``build/signoff/lane/``, ``build/signoff/edge_validator/``
 
 The lane is built to its final database first. Its abstract and timing views are written from that database, and the top's floorplan waits for them, so ``make top-place`` routes the lane. Settings of each level are in ``flow/LEVEL/settings.tcl``, grouped by stage, and the floorplan check reads the same file.
 
-A stage is redone when the content of a source file changes, not its date. Each source file has an MD5 stamp in ``build/stamps/``, which make rewrites only when the hash differs, and the stages depend on the stamps. A new stamp takes the date of its file, so the first run in a checkout rebuilds only what is older than its sources. Checkpoints still chain by date. The lane's synthesis reads only the files listed for its sign-off (``designs/lane.json``), so an edit to a top-only module leaves the lane alone.
+A stage is redone when the content of a source file changes, not its date. Each source file has an MD5 stamp in ``build/stamps/``, which make rewrites only when the hash differs, and the stages depend on the stamps. A new stamp takes the date of its file, so the first run in a checkout rebuilds only what is older than its sources. Checkpoints still chain by date. No file is intermediate (``.NOTINTERMEDIATE``), so make judges each stamp by its own date and makes a missing checkpoint again. With ``.SECONDARY`` in its place, make looked through a stamp to the ``FORCE`` behind it when it reached an existing checkpoint from a target that had to be made, so ``make top-views`` wrote the lane's views again on an unchanged build. The lane's synthesis reads only the files listed for its sign-off (``designs/lane.json``), so an edit to a top-only module leaves the lane alone.
 
 Synthesis
 ~~~~~~~~~
@@ -323,7 +323,7 @@ Routing
    * - top
      - M2 to M7
      - M4 to M7
-     - M5
+     - M5 on the north edge, M4 and M6 on the west and east edges
      - M9
 
 M1 carries the cells' pins and rails, and M8 and M9 carry power only. ``flow/global_route.tcl`` keeps part of each layer's tracks back for pin access, which the dense M2 and M3 of this library need. The reductions are ``layer_adjustments`` in the settings.
@@ -364,10 +364,18 @@ Final database and GDS
 
 KLayout streams ``6_final.gds`` from the DEF with the platform's cell layouts, and at the top with the lane's GDS for its four instances. The technology file for KLayout is made from the platform's template with the technology, cell and memory LEFs, and at the top the lane's LEF. The platform has no layout for the memories, so their cells stay empty in the stream (``GDS_ALLOW_EMPTY``).
 
-Lane views
-~~~~~~~~~~
+Views
+~~~~~
 
-``flow/abstract.tcl`` writes the lane's views from its final database and parasitics with propagated clocks. Each corner is written in a session of its own (``LIB_CORNER`` of SS, TT or FF), since with several corners loaded every view gets the slow clock-to-output. The slow session also writes the LEF abstract (``write_abstract_lef -bloat_occupied_layers``). The script sets ``::timing_view`` before it reads the lane's functional SDC, which then skips ``set_driving_cell``, because ``write_timing_model`` would count the clock port's driver into every arc. The memories' typical-only views stand for every corner, so top figures that rest on the lane's views are estimates.
+``flow/abstract.tcl`` writes each level's views from its final database and parasitics with propagated clocks. Each corner is written in a session of its own (``LIB_CORNER`` of SS, TT or FF), since with several corners loaded every view gets the slow clock-to-output. The slow session also writes the LEF abstract (``write_abstract_lef -bloat_occupied_layers``). The top's sessions read the lane's view of the same corner.
+
+The script sets ``::timing_view`` before it reads the level's functional SDC. Both SDCs then skip ``set_driving_cell``, because ``write_timing_model`` would count the clock port's driver into every arc. The top's SDC also leaves out ``cfg_clk``, since ``write_timing_model`` makes no arcs against a clock that is defined on a pin inside the block. A slow view of run T4 written with ``cfg_clk`` had no arc on any AXI4-Lite port, nor on the three scan outputs whose chains end in the configuration domain. Without it, ``clk`` reaches the configuration registers through their gate, and those ports are timed against ``clk``. The Integration notes give the multicycle that the chip then needs on them.
+
+The views state the clock latency on the ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling, which are the earliest and latest arrival from the pin at a flop or memory clock pin, without derates. At the top a lane counts as a sink at its ``clk`` pin, so these figures leave out the lane's own latency, which the lane's view states in the same way. The setup, hold and clock-to-output arcs count from the ``clk`` pin and include the latency. ``write_timing_model`` sets the port delays, loads and derates aside, so the arcs carry no derate. Ports held by case analysis (``scan_en``, ``test_mode``), the unread reserved bits of ``s_edge_tdata`` and the low address bits of AXI4-Lite, and the constant response bits have no arcs.
+
+The memories' typical-only views stand for every corner, so each Liberty view is an estimate, and the top's rests on the lane's views as well. The views cover functional mode only.
+
+``make views`` gathers the hand-off under ``build/views/``, named after the level: the LEF, the Liberty at each corner, the final netlist, the parasitics at each corner, the GDS and the SDC of each mode. Built files are hard links into the level's folder, and the SDCs are copies of ``constraints/``. The platform has one set of extraction rules, so ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and ``LEVEL_fast.spef`` are the same extraction under three names, and only the cell libraries change from corner to corner.
 
 Checks
 ------
@@ -405,6 +413,10 @@ The project's checks cover what the sign-off command doesn't measure, and a chec
      - ``slvt-share``
      - more than 28% SLVT cells at the top, in a lane copy or over the block
      - ``slvt_share_swapped.tcl`` (``flat-checks-bad``)
+   * - GDS check
+     - ``views`` (``build/LEVEL/gds_check.log``)
+     - a lane cell without cells or wiring, or with shapes above M6, a memory cell with layout, any other empty cell, more than one top cell
+     - ``gds_lane_outline.py`` (``gds-check-bad``)
 
 Placement checks
 ~~~~~~~~~~~~~~~~
@@ -440,6 +452,18 @@ The flat checks time the block whole in OpenSTA from both levels' final netlists
 - Flat timing reads the top's SDC for the mode and adds the derates of the lane's memories, which the top's SDC does not name. A query that matches nothing fails, and so does a slack beyond a microsecond, which means that nothing was timed. Development runs on placed netlists can keep ideal clocks (``IDEAL_CLOCKS=1``). The case raises every clock's uncertainty to 300 ps.
 - Clock insertion is the latest arrival from the ``clk`` pin at the clock pin of any flop or memory of both levels, and skew is the latest less the earliest over a clock's sinks. Clock gates pass the clock on and are not sinks. The SDC's derates are lifted before measuring, because the limit is the tree's own delay, to which the neighbours balance theirs. A sink that no clock reaches fails. The case doubles the late cell delays of the last lane, as if that copy came from a slower view.
 - SLVT share counts the standard cells of the flat netlist at the top, in each lane copy and over the block. Taps, fill, decap, memories and the lane blocks are not counted. The case swaps every cell of the last lane that has an SLVT twin to that twin.
+
+GDS check
+~~~~~~~~~
+
+``scripts/gds_check.py`` reads a level's stream in KLayout's Python module and fails unless:
+
+- the level's cell is the only top cell,
+- each hardened block is placed and its cell holds standard cells and wires on M2 to M6, and nothing from V6 up, so that the stream took the block's own layout rather than an outline,
+- each memory cell is empty, since the platform has no layout for the memories, and
+- every other cell (standard cells and vias) has shapes.
+
+It prints the placements of each block and memory. On run T4's top it counted four lanes and 87 memories (64 ``fakeram_256x64``, 20 ``fakeregfile_64x64``, one ``fakeram7_64x256`` and two ``fakeram7_256x32``), all empty. ``gds-check-bad`` applies ``tests/cases/gds_lane_outline.py`` in memory, which cuts the lane cell to its outline and one M7 wire and puts a shape in one memory, and passes only if the check names all three faults.
 
 Power, IR drop and four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

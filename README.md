@@ -77,7 +77,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the four-state simulation, the lane's flow through placement with its checks and failing cases, and the early sign-off of both levels |
 | `make lane-place`, `make top-place` | the flow of one level through placement |
 | `make lane-route`, `make top-route` | the flow of one level to GDS |
-| `make lane-views`, `make top-views` | the hand-off views: LEF, Liberty at three corners, netlist, SPEF, GDS (the SDC is in `constraints/`) |
+| `make views` (`lane-views`, `top-views`) | the hand-off views of both levels in `build/views/`: LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, with the GDS check |
 | `make signoff` | every level from the committed files, `signoff run` on the lane and then the top, and the own checks (hours; use `-k`) |
 | `make cases` | regenerates `tests/cases/` from the reference model (`python3 model/make_cases.py tests/cases`) |
 
