@@ -238,7 +238,7 @@ Clock tree
      - ``BUFx16f_ASAP7_75t_L``
    * - delay stages
      - ``BUFx4_ASAP7_75t_L``, one a round while a group is more than 10 ps early, at most 16 rounds
-     - ``BUFx4_ASAP7_75t_L``, chains sized in up to 3 passes before gate padding and 3 after
+     - ``BUFx4_ASAP7_75t_L``, chains sized in up to 5 passes before gate padding and 5 after, spread from the pin toward their feeds at 3 um or more
    * - memory clock pins
      - ``BUFx4_ASAP7_75t_L`` at each pin
      - a branch for each memory
@@ -275,19 +275,15 @@ Top
 ``flow/edge_validator/clock_tree.tcl`` builds the top's tree on the lane's register arrival. The lane's internal latency is the ``max_clock_tree_path`` (rising) of ``clk`` in ``build/lane/lane_slow.lib``, and the script fails without it. This figure lies near the latest of the lane's sinks, so the top's registers land somewhat after the lanes' mean.
 
 - The block gate and the ``cfg_clk`` gate of ``u_clock_reset`` are placed 2 um either side of the clock pin. Placement had put the block gate at the west end next to its wake logic, and the lanes were then reached through a detour of up to 400 um.
-- The register that drives each gate's enable, with the buffers and inverters between them, is placed beside the gates. Its chain is sized to half the target, so it is clocked halfway between the gates and the other registers. On a full-length chain it missed the block gate's clock gating check by 522 ps, and on the bare root it would leave the wake terms from the whole strip a third of the cycle.
+- The register that drives each gate's enable, with the buffers and inverters between them, is placed beside the gates. It is clocked with the other registers, at the target. Left at the west end, it missed the block gate's clock gating check by 522 ps.
 - The block gate drives an H-tree of three ``BUFx16f`` in the channel between the lanes and the strip, 6 um above the lane clock pins. One stands at the centre of the four lane pins and one above the midpoint of each pair, so every lane pin is the same distance from the gate. The block gate also drives one ``BUFx16f`` that feeds the top's own core branches, so the lanes see a light gate. The script fails unless the block gate drives exactly four lane clock pins.
-- The top's sinks are grouped by domain (the block gate, the ``cfg_clk`` gate or the ungated root), by kind (registers or unit gates) and by third of the die's width. Each group gets a branch: a chain of ``BUFx4`` beside the clock pin, a wire to a ``BUFx16f`` feed buffer at the group's centre, and a tree that the builder makes from that buffer. Gates and registers are on separate branches, since a gate and its own tree come later than a register on the same branch. Each memory has a branch of its own, named after its third, so the three memories must stay in different thirds.
-- The ``cfg_clk`` gate has a chain of its own ahead of it, which moves the whole configuration domain. The ungated branches, the enable registers and that chain hang on one ``BUFx16f`` on the clock pin's net.
+- The top's sinks are grouped by domain (the block gate, the ``cfg_clk`` gate or the ungated root), by kind (registers or unit gates) and by third of the die's width. Each group gets a branch: a chain of ``BUFx4`` from the clock pin toward a ``BUFx16f`` feed buffer at the group's centre, and a tree that the builder makes from that buffer. The chain's buffers are spread along the line from the pin to the feed, at least 3 um apart, so that they also repeat that wire. Stacked beside the pin in run T5, the chains put about 150 buffers into the middle of the strip, where global routing overflowed. Gates and registers are on separate branches, since a gate and its own tree come later than a register on the same branch. Each memory has a branch of its own, named after its third, so the three memories must stay in different thirds.
+- The ``cfg_clk`` gate hangs directly on one ``BUFx16f`` on the clock pin's net, with the ungated branches and the enable registers, and its domain's delay is in the chains of its own branches. A generated clock takes the slow corner's latency up to its gate at every corner of a session that loads several, so with a chain ahead of the gate (run T5) the repair after the tree saw the configuration registers 200 ps late at FF and chased hold misses that no single corner has.
 - The builder runs on every feed buffer's net and every unit gate's net, without its latency balancing. That balancing took the top's registers to the lanes through the builder's own trunk, and it found no arrival at the registers behind the ``cfg_clk`` gate (``CTS-0179``) and delayed them by 400 ps. The unit gates are held in place while it runs, since its copies of a gate were left with an open clock input.
 
-The chains are then sized. For each pass the SDC is read again, the derates are lifted as in the flat insertion check and the clocks propagate. The target is the mean arrival at the lane clock pins plus the lane's internal latency. Each pass lengthens or shortens every chain by the number of stages, rounded, between its group's mean arrival at SS and its goal:
+The chains are then sized. For each pass the SDC is read again, the derates are lifted as in the flat insertion check and the clocks propagate. The target is the mean arrival at the lane clock pins plus the lane's internal latency. Each pass lengthens or shortens every chain by the number of stages, rounded, between its group's mean arrival at SS and the target. Every branch has the target as its goal, the ``cfg_clk`` branches and the enable registers' branch included.
 
-- every core and ungated branch and every memory has the target as its goal,
-- the ``cfg_clk`` branches are brought to the latest of them, and the chain ahead of the ``cfg_clk`` gate brings that one to the target, and
-- the enable registers' branch has half the target.
-
-A stage's delay is measured on the chain itself, or taken from the last change of the chain when that moved it by more than 5 ps a stage. The passes stop when none changes a chain, after three at most. Each unit gate whose registers arrive earlier than those of the latest gate on its branch then gets ``BUFx4`` stages ahead of its clock pin, and the chains are sized again. The stage ends with a listing of every group's arrivals at SS in 50 ps bins.
+A stage's delay is measured on the chain itself, or taken from the last change of the chain when that moved it by more than 5 ps a stage. The passes stop when none changes a chain, after five at most. Each unit gate whose registers arrive earlier than those of the latest gate on its branch then gets ``BUFx4`` stages ahead of its clock pin, and the chains are sized again. The stage ends with a listing of every group's arrivals at SS in 50 ps bins.
 
 Note that neither level's script fails when its balance or its chains have not converged within the set number of rounds or passes. The final listing (``balance round`` lines in the lane, ``arrivals`` lines at the top) in ``5_1_tree.log`` must be read.
 
@@ -300,7 +296,7 @@ The repair frees ``scan_en`` from its case analysis and sets it again afterwards
 
 ``test_mode`` stays at 0 during the repair. It only switches each reset synchronizer to pass its pin straight through for scan capture. Freed, it would put every register that a reset clears behind the reset pins' 1 ns bound (``set_max_delay -ignore_clock_latency``), on a path that functional mode never uses and that the repair cannot meet. The lane does not read ``test_mode``.
 
-Setup is repaired first (all of the TNS, no gate cloning), then hold with the 15 ps margin, which covers extraction and the top's reading of the lane, and at most 40% more buffers. Hold repair alone may use the RVT delay cells ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` (``hold_cells`` in ``flow/libraries.tcl``). The weak-cell pattern of the cell choices bars them from every other step, and one of them stands in for a chain of ``BUFx2``. ``HB4xp67`` is left out, because three of them on one input path missed setup at SS.
+At the top, slew, capacitance and fanout are repaired first (``repair_design``), since the tree's legalization left five pins up to 805 ps of slew in run T6. Setup is repaired next (all of the TNS, no gate cloning), then hold with the 15 ps margin, which covers extraction and the top's reading of the lane, and at most 40% more buffers. Hold repair alone may use the RVT delay cells ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` (``hold_cells`` in ``flow/libraries.tcl``). The weak-cell pattern of the cell choices bars them from every other step, and one of them stands in for a chain of ``BUFx2``. ``HB4xp67`` is left out, because three of them on one input path missed setup at SS.
 
 The setting ``repair_after_tree`` names the repairs that run. At the top it is empty for now. Repair on run T4's tree made no progress in fifteen minutes, and on the trials of the top's present tree it did not get past its first iteration (see the top clock tree trials).
 

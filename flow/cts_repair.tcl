@@ -22,6 +22,11 @@ unset_case_analysis $test_controls
 # Shift mode gives scan_en 4 ns to the clock gates' test enables. Freed here, it would be held to a functional cycle
 # from a port budget that does not apply to it, so the repair leaves those paths out.
 set_false_path -from [get_ports scan_en] -to [get_pins -hierarchical */SE -filter "direction == input"]
+# Cells that the tree's legalization pushed aside can leave long wires behind (five pins up to 805 ps of slew on the
+# top in run T6), so such a level repairs slew and capacitance first.
+if {"design" in $repair_after_tree} {
+  repair_design
+}
 if {"setup" in $repair_after_tree} {
   repair_timing -setup -skip_gate_cloning -repair_tns 100
 }

@@ -416,9 +416,37 @@ proc size_chains {passes} {
       }
     }
     if {!$changed} break
+    place_chains
   }
 }
 
+# CHAIN PLACES
+# Stacked beside the clock pin, the chains put 150 buffers into the middle of the strip, where global routing then
+# overflowed (run T5). Each chain keeps its head at the pin, so that the pin's net stays short, and its other
+# buffers are spread along the line to its feed, at least a few um apart, where they also repeat that wire.
+proc place_chains {} {
+  dict for {name feed} $::feeds {
+    lassign [dict get $::branches $name] head x y length
+    lassign [[input_of $feed] getAvgXY] found feed_x feed_y
+    set dx [expr {$feed_x / double($::dbu) - $x}]
+    set dy [expr {$feed_y / double($::dbu) - $y}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance < 1.0} {
+      lassign {0.0 -1.0 0.0} dx dy distance
+    }
+    set step [expr {max($distance / ($length + 1), $::chain_spacing)}]
+    for {set index 0} {$index <= $length} {incr index} {
+      set along [expr {$step * ($length - $index)}]
+      if {$distance > 0} {
+        set along [expr {$along / $distance}]
+      }
+      set inst [$::block findInst clock_${name}_$index]
+      $inst setLocation [microns [expr {$x + $dx * $along}]] [microns [expr {$y + $dy * $along}]]
+    }
+  }
+}
+
+place_chains
 size_chains $chain_passes
 
 # GATE PADDING

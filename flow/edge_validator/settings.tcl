@@ -52,11 +52,12 @@ set clock_cluster_diameter 30
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set trunk_height 6.0         ;# um above the lane clock pins, in the channel under the strip
-set chain_passes 3
+set chain_passes 5
+set chain_spacing 3.0       ;# um between chain buffers at the least
 set hold_margin 15
 
 # The builder's own tree (run T4) left -960 ps that repair could not move. On the own tree repair converges.
-set repair_after_tree {setup hold}
+set repair_after_tree {design setup hold}
 
 # ROUTING
 # M7 crosses the lanes; M2 and M3 keep part of their tracks for pin access.
