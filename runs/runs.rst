@@ -138,3 +138,27 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - global route unfinished at the end of the pass
      - not run
      - ``top_cts_trials.rst``, ``top_route_4.rst``
+   * - T6
+     - top
+     - as T5; configuration delay below its gate, balanced to L5's routed view
+     - clock tree and repair; global route stopped with overflow
+     - 52,508 at synthesis, 461 buffers of its own in the tree
+     - 135,715 with the lanes after repair, 75%
+     - -186.2 after the tree; -0.8 after repair
+     - -4.9 after repair
+     - -112.6 before hold repair; +13.9 after it (869 insertions)
+     - overflow at extra iteration 24, stopped
+     - not run
+     - ``top_route_6.rst``
+   * - T7
+     - top
+     - as T6; chains spread toward their feeds, slew repair first
+     - clock tree and repair; global route with overflow
+     - 52,508 at synthesis, 390 buffers of its own in the tree
+     - not read
+     - -132.0 after the tree; -11.5 after repair
+     - -60.8 after repair
+     - -112.1 before hold repair; +14.8 after it (1,822 insertions)
+     - overflow at extra iteration 20 and more
+     - not run
+     - ``top_route_6.rst``
