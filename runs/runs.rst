@@ -159,6 +159,6 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - -132.0 after the tree; -11.5 after repair
      - -60.8 after repair
      - -112.1 before hold repair; +14.8 after it (1,822 insertions)
-     - overflow at extra iteration 20 and more
+     - overflow at extra iteration 26, stopped
      - not run
      - ``top_route_6.rst``

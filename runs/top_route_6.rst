@@ -85,7 +85,7 @@ Results
    * - Global route
      - overflow, stopped at extra iteration 40
      - overflow, stopped at extra iteration 24
-     - overflow, still at extra iteration 19 when this record was written
+     - overflow, stopped at extra iteration 26
 
 The flat insertion is from ``scripts/clock_insertion.tcl`` on the tree stage's netlist with placement parasitics and
 run L5's routed lane. At FF, T6 gave 379.9 ps with 83.0 ps of skew. In both runs the latest top sink is
