@@ -133,7 +133,10 @@ gcells, every one between x = 325 and 375 um, from y = 180 um (the channel above
 Most of the nets there are placement and repair buffers (``net*``, 4,634 mentions) and synthesized logic (``_*_``,
 3,285), then ``frame_data`` (662), ``copy_grid_origin``, the sine table's read data, the configuration copies and
 the AXI4-Lite read data. The chain buffers were about 6% of the mentions, and spreading them in T7 did not remove the
-overflow. The hot column is where the sine table, the clock pin and the kinematics engine meet the channel between
+overflow. The same probe on T6's tree before any repair left 1,633 overflowing edges (M6 732, M4 535, M2 247), all
+between x = 325 and 375 um again, so the repair's buffers add about 15% and are not the cause. The demand is there
+from placement: the nets of its buffers (``net*``, 3,890 mentions) and logic lead the list as before, with
+``frame_data``, ``copy_grid_origin``, ``s_axil_wdata`` and the sine table's read data next. The hot column is where the sine table, the clock pin and the kinematics engine meet the channel between
 lanes 1 and 2. Run L5 moved each lane's grid-write pins (139) to its west end (2.1 to 31.3 um, against 25.6 to 39.0 um
 in run L4), which puts lane 2's into this column beside lane 1's record and scan pins. Run T4, which routed with
 run L4's lane and no repair after its tree, needed four extra iterations and no more.
@@ -151,6 +154,6 @@ What was not done
 
 - Neither run was routed, so no top figure here comes from extracted parasitics, and the top's whole sign-off still
   rests on run T4.
-- The two causes of the overflow named above (lane 2's grid-write pins and the repair buffers in the middle) were
-  not separated by a trial.
+- What in the placement crowds the middle column (the sine table, the AXI4-Lite pins and configuration registers
+  at the middle of the north edge, or the lanes' new pin positions) was not separated by a trial.
 - T7's two unconverged branches were not fixed.
