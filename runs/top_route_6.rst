@@ -136,10 +136,11 @@ the AXI4-Lite read data. The chain buffers were about 6% of the mentions, and sp
 overflow. The same probe on T6's tree before any repair left 1,633 overflowing edges (M6 732, M4 535, M2 247), all
 between x = 325 and 375 um again, so the repair's buffers add about 15% and are not the cause. The demand is there
 from placement: the nets of its buffers (``net*``, 3,890 mentions) and logic lead the list as before, with
-``frame_data``, ``copy_grid_origin``, ``s_axil_wdata`` and the sine table's read data next. The hot column is where the sine table, the clock pin and the kinematics engine meet the channel between
-lanes 1 and 2. Run L5 moved each lane's grid-write pins (139) to its west end (2.1 to 31.3 um, against 25.6 to 39.0 um
-in run L4), which puts lane 2's into this column beside lane 1's record and scan pins. Run T4, which routed with
-run L4's lane and no repair after its tree, needed four extra iterations and no more.
+``frame_data``, ``copy_grid_origin``, ``s_axil_wdata`` and the sine table's read data next. The hot column is where the sine table, the clock pin, the AXI4-Lite pins, the configuration registers and the
+kinematics engine meet the channel between lanes 1 and 2. Run L5 also spread the lane's pins: the configuration
+copies' pins (``grid_origin``, ``link_sphere_count``) now lie 42 to 67 um from the lane's west edge, against 64 to
+78 um in run L4, and the grid-write pins 2 to 31 um, against 26 to 39 um. Run T4, placed and routed with run L4's
+lane and no repair after its tree, needed four extra iterations and no more.
 
 Detailed routing of run T4
 --------------------------
