@@ -15,10 +15,31 @@ set_io_pin_constraint -region left:$strip_south-$strip_north -pin_names [port_na
 set_io_pin_constraint -region right:$strip_south-$strip_north -pin_names [port_names m_result_*]
 
 # NORTH
-# The clock enters at the middle, where the clock gates head the trunk to the lanes. Configuration sits just west of it, beside
-# the sine table and the configuration registers, and test to the east.
+# The clock enters at the middle, where the clock gates head the trunk to the lanes, with test just west of it.
+# The AXI4-Lite pins are spread evenly east of the clock, over the configuration registers. Packed by place_pins
+# into 10 um beside the clock, they and the sine table crowded the middle of the strip, where global routing
+# overflowed (runs T5 to T7).
 set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names {clk rst_n cfg_rst_n cfg_phase}
-set_io_pin_constraint -region top:[expr {$middle - 80}]-[expr {$middle - 6}] -pin_names [port_names s_axil_*]
-set_io_pin_constraint -region top:[expr {$middle + 6}]-[expr {$middle + 40}] -pin_names [port_names {scan_* test_mode}]
+set_io_pin_constraint -region top:[expr {$middle - 40}]-[expr {$middle - 6}] -pin_names [port_names {scan_* test_mode}]
 
-place_pins -hor_layers {M4 M6} -ver_layers $pin_layer -min_distance 0.096 -corner_avoidance 2 -exclude bottom:*
+set tracks [$block findTrackGrid [[$block getTech] findLayer $pin_layer]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set track_offset [expr {$track_origin / double($dbu)}]
+set track_pitch [expr {$track_step / double($dbu)}]
+set die_north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set pin_width 0.024
+set pin_length 0.084
+set names [port_names s_axil_*]
+set west [expr {$middle + 6}]
+set step [expr {($axil_span - 6) / double([llength $names])}]
+set index 0
+foreach name $names {
+  set track [expr {round(($west + ($index + 0.5) * $step - $track_offset) / $track_pitch)}]
+  place_pin -pin_name $name -layer $pin_layer -location [list [expr {$track_offset + $track * $track_pitch}] \
+    [expr {$die_north - $pin_length / 2}]] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+  incr index
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers $pin_layer -min_distance 0.096 -corner_avoidance 2 -exclude bottom:* \
+  -exclude top:[expr {$middle + 6}]-[expr {$middle + $axil_span}]
+

@@ -16,6 +16,7 @@ set port_band 36.0
 
 # PINS
 set pin_layer M5
+set axil_span 150             ;# um east of the clock pin for the AXI4-Lite pins
 set pin_sides {
   s_edge_* west
   s_grid_* west

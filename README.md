@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane is routed to GDS with its own clock tree (run L5) and nearly meets sign-off. The top is routed to GDS on the clock tree builder's unrepaired tree (run T4), and its own tree (run T5) is built and repaired but not yet routed. See "Status" below.
+**The design is not signed off.** The lane is routed to GDS with its own clock tree (run L5) and nearly meets sign-off. The top is routed to GDS on the clock tree builder's unrepaired tree (run T4). Its own tree (run T6) is built and repaired at placement, but global routing overflows in the middle of the strip, so it is not routed. See "Status" below.
 
 ## Targets and results
 
@@ -12,15 +12,15 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+30.9 ps at SS in the final report); top -746.0 ps routed with an unrepaired tree, -148.5 ps after repair on run T5's tree (placed) | runs L5, T4, T5 |
-| Hold | WNS >= 0 at FF | lane -7.5 ps at FF on 4 input endpoints (2,702 hold buffers); top -615.9 ps at SS routed unrepaired, -109.2 ps after hold repair on run T5's tree (placed) | runs L5, T4, T5 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+30.9 ps at SS in the final report); top -746.0 ps routed with an unrepaired tree, -0.8 ps after repair on run T6's tree (placed) | runs L5, T4, T6 |
+| Hold | WNS >= 0 at FF | lane -7.5 ps at FF on 4 input endpoints (2,702 hold buffers); top -615.9 ps at SS routed unrepaired, +13.9 ps after hold repair on run T6's tree (placed) | runs L5, T4, T6 |
 | Throughput | 16 cycles a pose at one sphere a cycle (lock: at most 16) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
 | Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis; 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
 | Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508 at synthesis, of which 47,580 logic | run T2 |
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
 | Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T4 |
 | SLVT share | at most 28% | top 13.7%, each lane 8.8%, block 10.2% | `slvt-share` on runs T4 and L4 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS: 620.9 ps on `clk` with 120.5 ps of skew, 579.0 ps on `cfg_clk` (estimate, run T5 placed with run L5 routed); routed runs T4 and L4 gave 1,125.9 ps, 313.8 ps and 1,504.8 ps | `clock-insertion` |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS: 593.2 ps on `clk` with 94.8 ps of skew, 549.9 ps on `cfg_clk` (estimate, run T6's tree placed with run L5 routed); routed runs T4 and L4 gave 1,125.9 ps, 313.8 ps and 1,504.8 ps | `clock-insertion` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.9% and 26.9% of 67.2 mW (standard cells at TT, final netlists and parasitics); no memory enabled when idle, only lane 0's and the top's with one lane busy | `power-figures` on runs T4 and L4 |
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps: top 5.29% (VDD) and 3.00% (VSS), lane 1.24% and 1.65% on run L4's grid; sign-off on the top 15.98% on VDD inside the lanes; sign-off on run L5's lane 0.28% at 1.0 x | `ir-top`, `ir-lane` on runs T4 and L4; sign-off `ir` |
@@ -46,7 +46,7 @@ Closed so far: the specification and review table, the reference model, the full
 Open:
 
 - The lane (run L5) misses sign-off on small items only: hold by 7.5 ps at FF on four input endpoints, ten pins 6 ps over the slew limit, six clock pins over 60 ps of slew at TT, and 12 M4 spacing markers next to grid memories. These are listed in `signoff/pending` and are next for an ECO stage.
-- The top (run T4) was routed on the tree builder's unrepaired tree and carries run L4's lane, so its slack, clocks, electrical, IR drop, DRC and LVS are open. Its own tree (run T5) brings the flat insertion to about 621 ps with 121 ps of skew, against 595 and 100, and is not yet routed. The `rtl` check leaves 1,695 of the top's registers unmatched.
+- The top (run T4) was routed on the tree builder's unrepaired tree and carries run L4's lane, so its slack, clocks, electrical, IR drop, DRC and LVS are open. Its own tree, balanced to the routed lane (run T6), brings the flat insertion to 593.2 ps with 94.8 ps of skew at placement, and repair then meets setup within 1 ps and hold. Global routing of runs T5 to T7 overflows in one column in the middle of the strip, before repair too, so the top is not routed on its own tree (runs/top_route_6.rst). The `rtl` check leaves 1,695 of the top's registers unmatched.
 - The top's grid: sign-off reads 15.98% of drop on VDD inside the lanes, and the own map 5.29% in the middle of the strip.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
