@@ -182,29 +182,40 @@ Verification
 
 We verify the block with one self-checking testbench, ``tb/edge_validator_tb.sv``, written from the interface note and not from the RTL. The reference model in ``model/edge_validator_model.py`` is bit-exact with the interface note, and ``model/make_cases.py`` generates every case file in ``tests/cases``: three distance grids, the sine table, five arm configurations, and the edge sets with their expected results. For a colliding edge the expected result holds the mask of colliding samples and each sample's first negative clearance, so the testbench accepts any colliding sample with its own clearance.
 
+For directed tests the testbench also makes two grids of its own, one of random distances and one of distance 255 with a single pocket of distance 0. For spheres that it writes itself it forms the link frames, the sphere centres and the clearances from the interface note, so it can choose poses and centres that meet a given case.
+
 The testbench drives the AXI4-Lite master on its own 500 MHz clock and gives the block the phase on ``cfg_phase``. Inputs change a quarter of a cycle after each core edge and outputs are read three quarters into the cycle, so nothing races the gated clocks. Results are checked in completion order, each edge exactly once. Where the grid or the configuration changes under traffic, an edge may use either side only in the window that the interface note leaves open.
 
 The runs, selected with ``+test`` and ``+seed``:
 
 - ``workload``: a sustained batch of collision-free edges with a 64-sphere planar arm whose pairs never share a grid macro. It prints ``FIGURE cycles_per_pose`` and is the power workload, with idle and one-lane windows in ``idle_wake``.
 - ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose``.
-- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once.
+- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, and two edges in two lanes until they collide in the same cycle.
 - ``model128``: 128 spheres with odd link counts.
 - ``enable``: held edges before ENABLE, every register and strobe, STATUS and the MODEL_ERROR boundary.
 - ``idle_wake``: an edge, a grid beat and a register write after a long idle.
 - ``grid_reload``: a new grid under traffic, and three kinds of broken load.
 - ``backpressure``: random stalls on every port and a full result buffer.
 - ``resets`` (two seeds): each reset alone and both together at the 16-cycle minimum, in mid-traffic, in each cycle of a register write crossing into the core, with an access on every port in the first cycle after.
-- ``special``: sample counts 0 and 33 to 63, spheres beyond every face of the grid, and a register write answered under full edge traffic.
+- ``special``: sample counts 0 and 33 to 63, a sphere on every clamp limit of every axis, turned poses whose sphere lands on a rounding boundary of ``rnd14`` in each row, and a register write answered under full edge traffic.
 
 The seven-cycle cancel is held inside the design by assertions in the lane and the top, which the testbench's runs exercise. Verilator is a two-state simulator, so the testbench's checks for unknown outputs cannot fire in these runs.
 
-Sign-off's mutant check (one draw of 30 mutants over all modules and 20 in control logic) catches 27 and 18 of them at the top, and 26 and 18 in the lane's own draw. The top's survivors were each traced over all eleven runs by comparing every port output with the unmutated design:
+Sign-off's mutant check (one draw of 30 mutants over all modules and 20 in control logic) catches 27 and 18 of them at the top, and 29 and 18 in the lane's own draw, with the tests below. The top's survivors were each traced over all eleven runs by comparing every port output with the unmutated design:
 
 - An extra read of a grid macro (``bank_grant``) and a frame link register loaded every cycle (``lane``) change nothing at the ports. The extra read returns a byte that no lookup takes, and the register is read only in the cycles in which it was loaded anyway.
 - The block clock gate held open, and a wrong term of the wake logic (``clock_reset``, ``edge_validator``) move results by a cycle or two after an idle spell. The specification fixes no latency, so only the idle power figure shows them.
-- A lane that never records a cancelled tag (``pose_control``) and a cancel compare stuck at zero change nothing or stop a cancelled pose one cycle later. The engine drops every frame of a cancelled edge, so no pose of it reaches a lane after the cancel, and the collector ignores the extra record.
+- A lane's cancel compare for its current pose stuck at zero (``pose_control``) stops a cancelled pose one cycle later, when the slot's registered cancel takes over. The engine drops every frame of a cancelled edge, so no pose of it reaches a lane after the cancel, and the collector ignores the extra record. At most the colliding sample that an edge reports changes, which is still a correct result.
 
-The lane's draw leaves a cancel that arrives in the cycle of a new edge (``pose_control``), which one earlier draw of the traffic caught, two partial-product bits of the transform (``lane_pkg``) and the far-face clamp limit on the y axis (``grid_address``), whose effect is a fraction of an LU. Its draw in run L5's sign-off kept those and added two control survivors: a grid bank's byte select loaded on every cycle (``grid_bank``) and a record tag loaded whatever the clearance's valid bit (``clearance_check``). None of these were traced port by port.
+The lane's draw left six survivors on the testbench of run L5's sign-off. We traced each over all eleven runs, comparing every output of the lane and of the block with the unmutated design in every cycle. Two of them can show at the ports and now have tests:
 
-These are weaknesses of a test at the ports, and the seven-cycle cancel rests on the assertions in the lane and the top. Coverage also rests on chance in one place: two lanes colliding on different edges in one cycle (``result_collector``) is reached only by the random traffic, so a change to the random streams can lose those points.
+- A cancel compare of one pose slot with bit 0 of the cancel tag stuck at 1 (``pose_control``) cancels a pose of another edge, when that edge's tag differs from the cancelled one in bit 0 alone and its first frame reaches the slot in the cycle of the cancel. The pose then returns no clearance, so a one-sample edge reports no collision and 32767. The random traffic of ``backpressure`` met this case, and it only changed which colliding sample of an edge was reported, which is still a correct result. The cancel sweep of ``collisions`` meets it in three of the four slots of lane 0, the mutated one among them, and fails on the mutant.
+- Two partial-product bits of the transform (``lane_pkg``, rows z and x) add a small error to one row's sum R c. The centre moves by 1 LU only where the sum lies that close to a rounding boundary, and the result moves only where that sphere sets it. In the earlier runs they changed five pose records and a few running minima on the lane's ports, and never an edge's result. The rounding-boundary poses of ``special`` put each row's sum on the boundary and one below it, and fail on both mutants.
+
+No port of the block shows the other three:
+
+- The far-face clamp on the y axis (``grid_address``), as mutated, clamps from offset 7935 instead of 7936. Clamping gives voxel 30 and fraction 255, which is what the split of 7935 gives as well, so no input tells the two apart.
+- A grid bank's byte select loaded on every cycle (``grid_bank``) changes the bank's output only where no lookup takes it. The interpolator takes a bank's byte only in the cycle after that bank's read, and both designs hold the same select then. No output of the lane moved in any run.
+- A record tag loaded whatever the clearance's valid bit (``clearance_check``) changes the lane's ``record_tag`` only while ``record_valid`` is low, and the collector takes the tag only with ``record_valid``. Only the lane's own port shows it, and the testbench sees the block's ports.
+
+These are weaknesses of a test at the ports, and the seven-cycle cancel rests on the assertions in the lane and the top. Two lanes colliding on different edges in one cycle (``result_collector``) used to be reached only by the random traffic of ``backpressure``. The collision sweep of ``collisions`` now reaches it as well. The sweep holds the results within each group of four pairs, which keeps the block awake, so the pairs meet the engine's ring of four lanes in each of its positions.

@@ -8,7 +8,7 @@ module edge_validator_tb;
   localparam int WORLDS = 10;
   localparam int CASES = 128;
   localparam int BEATS = 2048;
-  localparam int GRIDS = 4;
+  localparam int GRIDS = 5;
   localparam int CONFIG_WORDS = 1024;
   localparam longint NEVER = -1;
   localparam longint CANCEL_MARGIN = 40;
@@ -35,6 +35,7 @@ module edge_validator_tb;
   localparam int GRID_B = 1;
   localparam int GRID_C = 2;
   localparam int GRID_NOISE = 3;          // random distances made by the bench, so neighbouring voxels differ
+  localparam int GRID_POCKET = 4;         // made by the bench: distance 0 in one cube of voxels, 255 elsewhere
 
   localparam int KIND_ANY = 0;
   localparam int KIND_FREE_FULL = 1;      // collision-free, 32 samples
@@ -941,6 +942,350 @@ module edge_validator_tb;
     wait_results(2000);
   endtask
 
+  // SPHERES PLACED BY A TURNED POSE
+  // The bench forms the link frames itself, from the kinematics of the specification and the sine table,
+  // and keeps its own copy of the arm, the sphere model and the grid origin that it writes.
+
+  typedef struct {
+    int rotation [3][3];
+    int origin [3];
+  } frame_t;
+
+  int arm_base [3];
+  int arm_offset [7][3];
+  int arm_twist [7];
+  int arm_count [7];
+  int model_centre [128][3];
+  int model_radius [128];
+  int placed_origin [3];
+  int placed_grid = GRID_NOISE;
+  int placed_next = 0;
+
+  function automatic int wrap16(longint value);
+    logic signed [15:0] low;
+    low = value[15:0];
+    return int'(low);
+  endfunction
+
+  function automatic longint rnd14(longint value);
+    return (value + 8192) >>> 14;
+  endfunction
+
+  function automatic void sine_cosine(int angle, output int sine, output int cosine);
+    int n;
+    int table_sine;
+    int table_cosine;
+    n = (((angle & 'hFFFF) + 32) >> 6) & 1023;
+    table_sine = int'($signed(sine_words[n & 255][31:16]));
+    table_cosine = int'($signed(sine_words[n & 255][15:0]));
+    case (n >> 8)
+      0: begin
+        sine = table_sine;
+        cosine = table_cosine;
+      end
+      1: begin
+        sine = table_cosine;
+        cosine = wrap16(-table_sine);
+      end
+      2: begin
+        sine = wrap16(-table_sine);
+        cosine = wrap16(-table_cosine);
+      end
+      default: begin
+        sine = wrap16(-table_cosine);
+        cosine = table_sine;
+      end
+    endcase
+  endfunction
+
+  function automatic void link_frames(int angles [7], output frame_t frames [7]);
+    int rotation [3][3];
+    int turned [3][3];
+    int origin [3];
+    int sine;
+    int cosine;
+    int column;
+    longint sum;
+    rotation = '{'{16384, 0, 0}, '{0, 16384, 0}, '{0, 0, 16384}};
+    origin = arm_base;
+    for (int link = 0; link < 7; link++) begin
+      sine_cosine(angles[link], sine, cosine);
+      for (int r = 0; r < 3; r++) begin
+        turned[r][0] = wrap16(rnd14(longint'(rotation[r][0]) * cosine + longint'(rotation[r][1]) * sine));
+        turned[r][1] = wrap16(rnd14(longint'(rotation[r][1]) * cosine - longint'(rotation[r][0]) * sine));
+        turned[r][2] = rotation[r][2];
+      end
+      for (int r = 0; r < 3; r++) begin
+        sum = 0;
+        for (int c = 0; c < 3; c++)
+          sum += longint'(turned[r][c]) * arm_offset[link][c];
+        origin[r] = wrap16(origin[r] + rnd14(sum));
+      end
+      for (int r = 0; r < 3; r++) begin
+        column = turned[r][1];
+        case (arm_twist[link])
+          1: begin
+            turned[r][1] = turned[r][2];
+            turned[r][2] = wrap16(-column);
+          end
+          2: begin
+            turned[r][1] = wrap16(-column);
+            turned[r][2] = wrap16(-turned[r][2]);
+          end
+          3: begin
+            turned[r][1] = wrap16(-turned[r][2]);
+            turned[r][2] = column;
+          end
+          default: ;
+        endcase
+      end
+      rotation = turned;
+      frames[link].rotation = rotation;
+      frames[link].origin = origin;
+    end
+  endfunction
+
+  function automatic longint row_sum(frame_t frame, int row, int centre [3]);
+    longint sum;
+    sum = 0;
+    for (int c = 0; c < 3; c++)
+      sum += longint'(frame.rotation[row][c]) * centre[c];
+    return sum;
+  endfunction
+
+  function automatic void place(frame_t frame, int centre [3], output int world [3]);
+    for (int r = 0; r < 3; r++)
+      world[r] = wrap16(frame.origin[r] + rnd14(row_sum(frame, r, centre)));
+  endfunction
+
+  function automatic bit inside_grid(int world [3]);
+    for (int axis = 0; axis < 3; axis++)
+      if (world[axis] - placed_origin[axis] < 0 || world[axis] - placed_origin[axis] > 7935)
+        return 0;
+    return 1;
+  endfunction
+
+  // Expected result of a one-sample edge at these angles: the first negative clearance in sphere order, or
+  // the least clearance.
+  function automatic logic [639:0] placed_entry(int angles [7]);
+    frame_t frames [7];
+    logic [639:0] entry;
+    int world [3];
+    int sphere;
+    int clearance;
+    int least;
+    bit collided;
+    link_frames(angles, frames);
+    least = 32767;
+    collided = 0;
+    sphere = 0;
+    for (int link = 0; link < 7; link++) begin
+      for (int k = 0; k < arm_count[link]; k++) begin
+        place(frames[link], model_centre[sphere], world);
+        clearance = sphere_distance(placed_grid, world, placed_origin) - model_radius[sphere];
+        if (clearance < 0 && !collided) begin
+          collided = 1;
+          least = clearance;
+        end
+        else if (!collided && clearance < least)
+          least = clearance;
+        sphere++;
+      end
+    end
+    entry = '0;
+    entry[17:16] = {1'b0, collided};
+    entry[47:32] = 16'(least);
+    entry[64] = collided;
+    entry[101:96] = 6'd1;
+    entry[143:128] = 16'(least);
+    return entry;
+  endfunction
+
+  task automatic write_arm();
+    axil_write(BASE_X, 32'(arm_base[0]) & 32'hFFFF);
+    axil_write(BASE_Y, 32'(arm_base[1]) & 32'hFFFF);
+    axil_write(BASE_Z, 32'(arm_base[2]) & 32'hFFFF);
+    for (int link = 0; link < 7; link++) begin
+      axil_write(LINK_OFFSET_XY_0 + 12'(16 * link), {16'(arm_offset[link][1]), 16'(arm_offset[link][0])});
+      axil_write(LINK_OFFSET_Z_0 + 12'(16 * link), {14'd0, 2'(arm_twist[link]), 16'(arm_offset[link][2])});
+      axil_write(LINK_SPHERES_0 + 12'(16 * link), arm_count[link]);
+    end
+    axil_write(GRID_ORIGIN_X, 32'(placed_origin[0]) & 32'hFFFF);
+    axil_write(GRID_ORIGIN_Y, 32'(placed_origin[1]) & 32'hFFFF);
+    axil_write(GRID_ORIGIN_Z, 32'(placed_origin[2]) & 32'hFFFF);
+  endtask
+
+  task automatic write_model_sphere(int index, int centre [3], int radius);
+    model_centre[index] = centre;
+    model_radius[index] = radius;
+    axil_write(SPHERE_BASE + 12'(8 * index), {16'(centre[1]), 16'(centre[0])});
+    axil_write(SPHERE_BASE + 12'(8 * index + 4), {1'b0, 15'(radius), 16'(centre[2])});
+  endtask
+
+  // One-sample edge at these angles; the end angles are random, since sample 0 lies at the start.
+  function automatic int send_turned(int angles [7]);
+    int index;
+    index = placed_next;
+    placed_next = (placed_next + 1) % CASES;
+    descriptors[SET_PLACED][index] = '0;
+    for (int joint = 0; joint < 7; joint++) begin
+      descriptors[SET_PLACED][index][16 * joint +: 16] = 16'(angles[joint]);
+      descriptors[SET_PLACED][index][112 + 16 * joint +: 16] = 16'($urandom);
+    end
+    descriptors[SET_PLACED][index][245:240] = 6'd1;
+    expected[WORLD_PLACED][index] = placed_entry(angles);
+    send(SET_PLACED, index);
+    return index;
+  endfunction
+
+  // Moves a centre by at most 20 LU on each axis until one row's sum R c lands on the given residue
+  // modulo 2^14. The search is one loop with a bound held in a variable, so that no simulator unrolls it.
+  int boundary_span = 41;
+
+  function automatic bit boundary_centre(frame_t frame, int row, int residue, inout int centre [3]);
+    int trial [3];
+    for (int step = 0; step < boundary_span * boundary_span * boundary_span; step++) begin
+      trial[0] = centre[0] + step % boundary_span - boundary_span / 2;
+      trial[1] = centre[1] + (step / boundary_span) % boundary_span - boundary_span / 2;
+      trial[2] = centre[2] + step / (boundary_span * boundary_span) - boundary_span / 2;
+      if ((row_sum(frame, row, trial) & 16383) == residue) begin
+        centre = trial;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Each edge turns the arm to random angles, and the one sphere, on link 6, is moved so that the sum R c
+  // of one row lies exactly on a rounding boundary of rnd14 (residue 8192) or one below it. An error of
+  // any size in that sum, down from the boundary or up from below it, then moves the centre by 1 LU. The
+  // random grid is checked to turn that move into another clearance.
+  task automatic boundary_spheres(int count);
+    int angles [7];
+    frame_t frames [7];
+    int target [3];
+    int centre [3];
+    int world [3];
+    int moved [3];
+    int row;
+    int side;
+    int tries;
+    bit found;
+    longint sum;
+
+    for (int axis = 0; axis < 3; axis++) begin
+      arm_base[axis] = $urandom_range(1000, 0) - 500;
+      placed_origin[axis] = -3968;
+    end
+    for (int link = 0; link < 7; link++) begin
+      for (int axis = 0; axis < 3; axis++)
+        arm_offset[link][axis] = $urandom_range(400, 0) - 200;
+      arm_twist[link] = $urandom_range(3, 0);
+      arm_count[link] = link == 6 ? 1 : 0;
+    end
+    placed_grid = GRID_NOISE;
+    write_arm();
+
+    for (int i = 0; i < count; i++) begin
+      row = i % 3;
+      side = (i / 3) % 2;
+      found = 0;
+      tries = 0;
+      while (!found) begin
+        if (++tries > 1000) begin
+          fail("no sphere found on a rounding boundary");
+          return;
+        end
+        for (int joint = 0; joint < 7; joint++)
+          angles[joint] = $urandom_range(65535, 0);
+        link_frames(angles, frames);
+
+        // the centre that brings the sphere near a random point of the grid, by the transposed rotation
+        for (int axis = 0; axis < 3; axis++)
+          target[axis] = placed_origin[axis] + $urandom_range(7423, 512);
+        for (int c = 0; c < 3; c++) begin
+          sum = 0;
+          for (int r = 0; r < 3; r++)
+            sum += longint'(frames[6].rotation[r][c]) * (target[r] - frames[6].origin[r]);
+          centre[c] = int'(sum >>> 14);
+        end
+
+        found = boundary_centre(frames[6], row, side ? 8191 : 8192, centre);
+        if (found) begin
+          place(frames[6], centre, world);
+          moved = world;
+          moved[row] += side ? 1 : -1;
+          found = inside_grid(world) && inside_grid(moved)
+                  && sphere_distance(placed_grid, world, placed_origin)
+                     != sphere_distance(placed_grid, moved, placed_origin);
+        end
+      end
+
+      write_model_sphere(0, centre, $urandom_range(4000, 0));
+      world_transition(1 << WORLD_PLACED, cycle);
+      void'(send_turned(angles));
+      wait_results(2000);
+    end
+  endtask
+
+  // POCKET GRID
+  // Every link carries three spheres of radius 1000, 2048 LU from its axis, at 0, -1 and -2 quarter turns
+  // about z. Link offsets and base are zero, so quarter-turn angles place the spheres exactly, and a sphere
+  // collides only where the links' angles add up to turn it onto +x, into the pocket.
+
+  localparam int POCKET_RADIUS = 1000;
+
+  task automatic pocket_arm();
+    int centre [3];
+    int x;
+    int y;
+    int z;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int k = 0; k < 16; k++) begin
+        x = 16 * (beat % 2) + k;
+        y = (beat >> 1) % 32;
+        z = beat >> 6;
+        grid_beats[GRID_POCKET][beat][8 * k +: 8] = (x >= 22 && x <= 27 && y >= 14 && y <= 19 && z >= 14 && z <= 19)
+                                                    ? 8'd0 : 8'd255;
+      end
+    end
+    load_grid(GRID_POCKET, 0, BEATS, 1, 0, WORLD_PLACED);
+    wait_grid();
+
+    for (int axis = 0; axis < 3; axis++) begin
+      arm_base[axis] = 0;
+      placed_origin[axis] = -4096;
+    end
+    for (int link = 0; link < 7; link++) begin
+      arm_offset[link] = '{0, 0, 0};
+      arm_twist[link] = 0;
+      arm_count[link] = 3;
+    end
+    placed_grid = GRID_POCKET;
+    write_arm();
+    for (int sphere = 0; sphere < 21; sphere++) begin
+      case (sphere % 3)
+        0: centre = '{2048, 0, 0};
+        1: centre = '{0, -2048, 0};
+        default: centre = '{-2048, 0, 0};
+      endcase
+      write_model_sphere(sphere, centre, POCKET_RADIUS);
+    end
+    world_transition(1 << WORLD_PLACED, cycle);
+  endtask
+
+  // Angles whose first colliding sphere is sphere k of the given link, or none for a link of 7. The links
+  // before it add up to three quarter turns, which leaves each of their spheres off +x.
+  function automatic void pocket_angles(int link, int k, output int angles [7]);
+    for (int joint = 0; joint < 7; joint++)
+      angles[joint] = 0;
+    angles[0] = 3 * 16384;
+    if (link == 0)
+      angles[0] = k * 16384;
+    else if (link < 7)
+      angles[link] = ((k + 1) % 4) * 16384;
+  endfunction
+
   task automatic load_grid(int grid, int first_beat = 0, int count = BEATS, bit last_at_end = 1, int gap_percent = 0,
                            int world = -1);
     grid_load_t load;
@@ -1198,6 +1543,8 @@ module edge_validator_tb;
     int index;
     longint alone;
     longint cancelled;
+    int leading [7];
+    int trailing [7];
     setup("config_arm64", GRID_A, WORLD_ARM64);
     first_only = select(WORLD_ARM64, KIND_FIRST_ONLY);
     last_only = select(WORLD_ARM64, KIND_LAST_ONLY);
@@ -1253,6 +1600,46 @@ module edge_validator_tb;
       twist_last_link("config_arm64", turns);
       send_list(SET_ARM64, any, 8);
       wait_results(20000);
+    end
+
+    // A cancel must stop only its own edge, also when it reaches the lanes in the cycle of another edge's
+    // first frame. The first edge collides on the first sphere of each link in turn, which moves its cancel
+    // four cycles a link, and a collision-free edge follows it 0 to 44 cycles later, so that on some passes
+    // its first frame meets the cancel. A lane takes its poses into four slots in turn, so a single edge
+    // ahead of each pair moves the slots on by one more, and the meeting comes round every slot.
+    pocket_arm();
+    pocket_angles(7, 0, trailing);
+    for (int link = 0; link < 7; link++) begin
+      pocket_angles(link, 0, leading);
+      for (int delay = 0; delay <= 44; delay += 4) begin
+        void'(send_turned(trailing));
+        wait_results(2000);
+        void'(send_turned(leading));
+        wait_cycles(delay);
+        void'(send_turned(trailing));
+        wait_results(2000);
+      end
+    end
+
+    // Two edges that collide in two lanes in the same cycle must both be cancelled and both reported. The
+    // first edge's collision moves one sphere later from group to group, over the 21 spheres, against a
+    // second edge that follows at once and collides on its first sphere. How far the second edge's frames
+    // trail the first's depends on where the engine's ring of four lanes stands, and the ring stops while
+    // the block sleeps. Results are therefore held within a group, which keeps the block awake, and the
+    // four pairs of a group start 121 cycles apart, so each meets the ring one position further on.
+    pocket_angles(0, 0, trailing);
+    for (int link = 0; link < 7; link++) begin
+      for (int k = 0; k < 3; k++) begin
+        pocket_angles(link, k, leading);
+        result_hold = 1;
+        for (int pass = 0; pass < 4; pass++) begin
+          void'(send_turned(leading));
+          void'(send_turned(trailing));
+          wait_cycles(121);
+        end
+        result_hold = 0;
+        wait_results(2000);
+      end
     end
   endtask
 
@@ -1712,9 +2099,10 @@ module edge_validator_tb;
     wait_results(2000);
 
     // single spheres inside, beyond and on each face of the grid
-    // Most centres lie on a voxel boundary or a clamp limit along one axis, against origins with random low bits.
-    // A clamp that is one LU out shows only where neighbouring distances differ, hence the random grid. It is
-    // drawn here rather than with the case files, which would move every other run's random stream.
+    // Each centre lies on a voxel boundary or a clamp limit along one axis, against origins with random low bits,
+    // and every limit comes round on every axis at least three times. A clamp that is one LU out shows only where
+    // neighbouring distances differ, hence the random grid. It is drawn here rather than with the case files,
+    // which would move every other run's random stream.
     for (int beat = 0; beat < BEATS; beat++)
       grid_beats[GRID_NOISE][beat] = {$urandom, $urandom, $urandom, $urandom};
     load_grid(GRID_NOISE);
@@ -1725,10 +2113,13 @@ module edge_validator_tb;
         centre[axis] = origin[axis] + $urandom_range(8400, 0) - 200;
       end
       axis = index % 3;
-      centre[axis] = origin[axis] + boundaries[$urandom_range(boundaries.size() - 1, 0)];
+      centre[axis] = origin[axis] + boundaries[(index / 3) % boundaries.size()];
       radius = index % 4 == 3 ? $urandom_range(3000, 0) : 0;
-      placed_sphere(index, $urandom_range(6, 0), centre, radius, origin);
+      placed_sphere(index % CASES, $urandom_range(6, 0), centre, radius, origin);
     end
+
+    // turned poses whose sums sit on a rounding boundary, on the same grid
+    boundary_spheres(120);
   endtask
 
   // CASE FILES

@@ -26,9 +26,9 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps: top 5.29% (VDD) and 3.00% (VSS), lane 1.24% and 1.65% on run L4's grid; sign-off on the top 15.98% on VDD inside the lanes; sign-off on run L5's lane 0.28% at 1.0 x | `ir-top`, `ir-lane` on runs T4 and L4; sign-off `ir` |
 | Layers | lane M1-M6, top M1-M7, M8-M9 power | set in the flow and held by the floorplan check; lane routed on M2-M6, top on M2-M7 | runs L5, T4 |
 | Scan | full scan, 20 chains | every flop a scan flop; 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L5 and T4 |
-| Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, about 10 s | sign-off `bench` |
+| Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels, one exclusion | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; lane 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; lane 29 of 30 and 18 of 20 | sign-off `mutants` |
 
 ## Status
 
