@@ -122,6 +122,8 @@ Synthesis
 
 Synthesis reads all of ``rtl/`` with Yosys's built-in ``read_slang`` and maps at the slow corner. The lane is flattened into one netlist. The top keeps each lane as a black box of its RTL ports, which placement then reads as a hardened block. Enables of four or more flops become ``ICGx2_ASAP7_75t_L`` gates (``clockgate`` before ``dfflibmap``), which the lane's tree stage resizes to ``ICGx4_ASAP7_75t_L`` (see Clock tree). ``clockgate`` ties their test enables low, and the script joins them to ``scan_en``. The clock gate wrapper of the RTL instantiates ``ICGx4_ASAP7_75t_L`` with its test enable on ``scan_en``, so every gate in the block is LVT and opens in shift mode. Flops map only to cells with a scan twin (``DFFHQx4``, ``DFFLQx4`` and the asynchronous flop are not used), in practice ``DFFHQN``, which placement swaps for ``SDFH``. We leave out the platform's full-adder map and let ABC map with its delay script at 1.0 ns over LVT, RVT and SLVT. The first flavour, LVT, gives the flops. ABC's buffers are kept off SLVT, which otherwise made a tenth of the cells and put the SLVT share over its limit. Before ``dfflibmap`` the nets are split to bits and every flop is renamed after the register bit it drives (``rename -wire``), so timing reports and equivalence points name RTL registers (``u_pose_control.next_start_q[41]$_SDFF_PN0_`` rather than a number).
 
+State machines keep the encoding of the RTL (``synth -nofsm``). Yosys had recoded three state registers of the top to one-hot (``u_sample_scheduler.edge_bits``, ``u_sample_scheduler.start_tag`` and ``u_config_registers.write_state``) and kept their RTL names on the new bits, so ``start_tag[2]`` of the netlist was one of sixteen state bits and no longer bit 2 of the tag. The RTL check paired each such bit with its namesake and then failed on every register downstream (1,879 on run T4). The lane has no state machine, and its netlist is the same with the option as without it.
+
 Floorplan
 ~~~~~~~~~
 

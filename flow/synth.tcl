@@ -42,7 +42,9 @@ setattr -unset init
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-synth -top $level -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# State machines keep the RTL's encoding (-nofsm). A recoded state register keeps its RTL name with a new meaning
+# for each bit, so the register-by-register proof against the RTL loses it and every register that it feeds.
+synth -top $level -flatten -booth -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete {t:$print}
 opt -purge
