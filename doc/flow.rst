@@ -182,9 +182,11 @@ The lane has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0
 
 Rows stop at every macro's halo, and the memories' clock buffers stand at those row ends, fed along up to 5 um of 18 nm rail from the nearest strap. ``flow/lane/pdn.tcl`` therefore adds a pair of M5 straps just outside the halo on each side of every macro. The pairs run the core's full height, so they also feed the rows above and below the memories. A pair is left out where it would lie over a macro or outside the core, or where a core pair already stands on the rows within 1 um.
 
-The top adds the same rails and M5 and M6 straps in the strip and the channels, M7 straps of 0.544 um at a 10.8 um pitch over the whole die, which land on the lanes' M6 pins, M8 straps of 2.0 um (the layer's widest) with one of each rail every 50 um, and M9 straps of 2.0 um in bundles under the bump columns (50 um apart, VDD and VSS alternating). The settings ask for three straps a bundle, 3.2 um apart, and pdngen builds the outer two. The M9 straps are the block's supply pins. The M6 to M7 and M8 to M9 vias use a cut pitch of 0.078 and 0.114 um, since the default arrays break the cut spacing rules.
+The top adds the same rails and M5 and M6 straps in the strip and the channels, and M7 straps of 0.544 um over the whole die, which land on the lanes' M6 pins. Their pitch is a sixteenth of the lane pitch (10.827 um), and one VSS and VDD pair straddles the middle of every lane, because the IR analysis draws a hardened block's current at the middle of each of its supply pins. ``flow/edge_validator/pdn.tcl`` finds the lanes by query and fails when a lane is off that phase. M8 and M9 carry VDD and VSS straps side by side at the layers' widest (2.0 um) on a pair pitch of 6.25 um, an eighth of the bump pitch, so every bump column falls midway between a VSS and a VDD strap. The M9 straps are the block's supply pins. The M6 to M7 and M8 to M9 vias use a cut pitch of 0.078 and 0.114 um, since the default arrays break the cut spacing rules.
 
-``scripts/bumps.tcl`` reads the top's power grid and puts a source on each M9 strap of a bundle in every bump row, since the bump's pad covers the bundle, with rows 50 um apart from y = 25 um, so VDD and VSS alternate from column to column. It writes ``bumps.txt`` for the IR maps and ``bumps.toml``, the list of supply sources for the sign-off command, and fails when a net has no M9 strap. The top's sign-off configuration includes the committed copy, ``signoff/edge_validator_bumps.toml``, and its ``[[rebuilt]]`` entry fails the run when that copy differs from the one just built. After a change to the top's grid we make ``build/edge_validator/bumps.toml`` and commit it in place of the old copy.
+Each of M8 and M9 is one stripe set, because pdngen cuts a strap wherever it comes within twice the wide-metal spacing (2 x 1.0 um) of a strap from another set, even one of its own net, and the cut takes the strap's whole length. Three M9 sets 3.2 um apart kept only the outer two straps.
+
+``scripts/bumps.tcl`` puts a bump every 50 um from x = y = 25 um, VSS in the south-west corner and the nets alternating in both directions, and gives each bump a source on the centre line of every M9 strap of its net under its 16 um pad (three straps). It writes ``bumps.txt`` for the IR maps and ``bumps.toml``, the list of supply sources for the sign-off command, and fails when a bump covers no strap of its net. The top's sign-off configuration includes the committed copy, ``signoff/edge_validator_bumps.toml``, and its ``[[rebuilt]]`` entry fails the run when that copy differs from the one just built. After a change to the top's grid we make ``build/edge_validator/bumps.toml`` and commit it in place of the old copy.
 
 Placement
 ~~~~~~~~~

@@ -142,10 +142,11 @@ The scan flops (``SDFH``) shift through their inverted output, so a chain carrie
 Power
 -----
 
-The block has one supply, VDD and VSS. Its pins are M9 straps of 2.0 um in pairs 6.4 um apart, one pair under each bump column. The bumps are on a 50 um pitch over the whole block, VDD and VSS alternating by column:
+The block has one supply, VDD and VSS. Its pins are the M9 straps, 2.0 um wide, VSS and VDD side by side on a pair pitch of 6.25 um over the whole block. The bumps are on a 50 um pitch, VDD and VSS alternating in both directions:
 
-- columns at x = 25 + 50k um, k = 0 to 13, VSS for even k and VDD for odd k,
-- rows at y = 25 + 50j um, j = 0 to 4,
+- columns at x = 25 + 50k um, k = 0 to 13, and rows at y = 25 + 50j um, j = 0 to 4,
+- VSS where k + j is even and VDD where it is odd,
+- each pad taken as 16 um wide, over three M9 straps of its net,
 - 35 bumps of each net, listed in ``signoff/edge_validator_bumps.toml``.
 
 The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2.25% to the top and 0.75% to each lane, because their drops add.

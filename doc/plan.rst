@@ -173,7 +173,73 @@ The four lanes stand in one row with 12 um channels between them (lane pitch 173
 Power
 ~~~~~
 
-The lanes' grid ends on M6. The top adds M7 straps over everything and an M8 and M9 mesh aligned to the bumps (50 um pitch, VDD and VSS alternating, over the whole block), which feed the IR analysis as source points. The 3% static drop at 1.25 times full load is split 2.25% to the top and 0.75% to a lane, since the two drops add. Sign-off analyses at the workload's own power, so its limits are 1.8% and 0.6% at 1.0 times.
+The lanes' grid ends on M6. The top adds M7 straps over everything, and M8 and M9 meshes of VDD and VSS straps side by side, on which the bumps land (50 um pitch over the whole block, VDD and VSS alternating in both directions). The bumps feed the IR analysis as source points. The 3% static drop at 1.25 times full load is split 2.25% to the top and 0.75% to a lane, since the two drops add. Sign-off analyses at the workload's own power, so its limits are 1.8% and 0.6% at 1.0 times.
+
+Full load is the workload run's steady span, from its first to its last measured result (13.8 us), at the typical corner. Sign-off and the project's own power figures count the same cells but differ in the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sign-off (lane of run L5, top of run T4)
+     - Own figures (runs T4 and L4)
+   * - cells, one lane
+     - 12.1 mW
+     - 13.0 mW
+   * - memories, one lane
+     - 91.3 mW
+     - 10.2 mW
+   * - cells, top
+     - 15.4 mW
+     - 15.3 mW
+   * - memories, top
+     - 10.0 mW
+     - 0.2 mW
+   * - block
+     - 438.8 mW
+     - 108.1 mW
+
+The own figures cost each memory at the specification's figure times its enable duty. Sign-off adds the locked figure for one access a cycle to every memory, and on top of it the memory view's own energy (1.345 pJ on each clock edge, enabled or not, about 2.7 mW at 1 GHz) and its 0.13 mW of leakage. At the specification's full load, with two lookups a cycle, every grid memory is read each cycle, which is the locked figure. The own duty is 0.5, because the lane takes one lookup a cycle. The specification's full load is therefore about 142 mW (the measured cells and 18.7 mW of memories a lane), an estimate, since the lane's second lookup pipe is not built. The grid is sized at sign-off's figure, the largest.
+
+At 1.25 times sign-off's full load the block draws 784 mA on each rail, 185 mA of it in each lane. The IR analysis draws a lane's current at the middle of each of its 36 M6 supply pins of a net, so one M7 pair straddles the middle of every lane, and that pair takes nearly all of the lane's current. Currents at 1.25 times full load, from the solve of the grid on run T4's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Per rail
+     - Resistance
+     - Current, mean and largest
+   * - bump (three M9 straps under a 16 um pad)
+     - 35
+     -
+     - 22.4 mA, 60.3 mA beside a lane's middle
+   * - M9 strap, 2.0 um on a 6.25 um pair pitch
+     - 110
+     - 0.20 ohm/um
+     - up to 22 mA near a bump
+   * - M8 strap, 2.0 um on a 6.25 um pair pitch
+     - 42
+     - 0.20 ohm/um
+     - up to 12.8 mA
+   * - M7 strap, 0.544 um on a 10.827 um pair pitch
+     - 64, 15 over a lane
+     - 0.74 ohm/um
+     - up to 6.9 mA, on the lane's middle pair
+   * - M8 to M9 via array, 306 cuts
+     - 4,620
+     - 0.021 ohm
+     - up to 25.6 mA
+   * - M7 to M8 via array, 182 cuts
+     - 2,710
+     - 0.045 ohm
+     - up to 12.4 mA
+   * - M7 to lane M6 via array, 28 cuts
+     - 540 a lane
+     - 0.29 ohm
+     - 5.1 mA a pin on average, up to 14.9 mA on the middle pair
+
+The largest single drops at 1.25 times are then 16.5 mV along a lane pin from the next M7 strap to its middle, 9.3 mV in an M8 segment, 7.7 mV in an M7 segment of the middle pair, 6.6 mV in an M9 segment and 4.4 mV in a via array onto a lane pin. Solved with sign-off's resistances, sources and instance powers, this grid reads 2.31% on VDD and 2.42% on VSS at full load against 1.8%, worst at the middles of lanes 2 and 0. The same solve reproduces sign-off's 19.07% and 11.17% on run T4's own grid. At the specification's full load (31.7 mW a lane, the top at sign-off's 25.4 mW) it gives 0.89% on each rail, 1.11% at 1.25 times against 2.25%.
 
 With the grid loaded and the queue empty, the block-level and lane gates are closed and no macro is enabled. Only the port registers, the wake logic and the configuration registers are clocked, which keeps idle power within 15% of full load. With one lane busy, only that lane's gate is open besides the top's.
 

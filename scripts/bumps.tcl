@@ -5,37 +5,46 @@ read_db $build_dir/3_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set die_east [expr {[$die xMax] / double($dbu)}]
 set die_north [expr {[$die yMax] / double($dbu)}]
 
-# BUMP SITES
-# One bump every bump_pitch along each M9 bundle, so VDD and VSS alternate by column. The pad covers the bundle, so
-# each of its straps takes a source on its centre line.
-set rows {}
-for {set y $bump_offset} {$y < $die_north} {set y [expr {$y + $bump_pitch}]} {
-  lappend rows $y
-}
-
-set bumps {}
+# M9 STRAPS
+set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "no net $net_name"
   }
-  set columns {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
   }
-  if {![llength $columns]} {
-    error "$net_name has no M9 strap"
-  }
-  foreach x [lsort -real -unique $columns] {
-    foreach y $rows {
-      lappend bumps [list $net_name M9 [format %.3f $x] [format %.3f $y]]
+}
+
+# BUMP SITES
+# Bumps every bump_pitch from bump_offset in both directions, VSS in the south-west corner and the nets alternating
+# like a checkerboard. Each bump's pad puts a source on the centre line of every M9 strap of its net that it covers.
+set bumps {}
+set column 0
+for {set x $bump_offset} {$x < $die_east} {set x [expr {$x + $bump_pitch}]} {
+  set row 0
+  for {set y $bump_offset} {$y < $die_north} {set y [expr {$y + $bump_pitch}]} {
+    set net_name [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
+    set covered 0
+    foreach centre [lsort -real [dict get $straps $net_name]] {
+      if {abs($centre - $x) <= $bump_pad / 2} {
+        lappend bumps [list $net_name M9 [format %.3f $centre] [format %.3f $y]]
+        incr covered
+      }
     }
+    if {$covered == 0} {
+      error "the $net_name bump at ($x, $y) covers no M9 strap of its net"
+    }
+    incr row
   }
+  incr column
 }
 
 # OUTPUTS
@@ -60,4 +69,4 @@ foreach net_name {VDD VSS} {
   puts $toml "sources.$net_name = \[[join $points {, }]\]"
 }
 close $toml
-puts "bumps: [llength $bumps] on [llength $rows] rows"
+puts "bumps: [expr {$column * $row}] sites, [llength $bumps] sources"

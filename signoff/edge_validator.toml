@@ -81,8 +81,13 @@ modes = ["func"]
 reason = "both resets assert asynchronously at the pins and reach the logic only through two-flop synchronizers"
 
 # POWER
+# As in the lane: the workload's steady span at the typical corner. Each lane counts with the power of a lane run that
+# read the lane's GDS. Without such a run (one with --only power, say) the lanes count nothing, and only a note says so.
 [power]
 workload = "test=workload"
+from_ns = "cycles_per_pose_start_ns"
+to_ns = "cycles_per_pose_end_ns"
+corner = "TT"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -68,5 +68,12 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement after synthesis"
 
 # POWER
+# Full load is the workload's steady span, between the first and last results that its throughput is measured on.
+# The whole run would also count the configuration and grid loads ahead of it, at a fraction of that activity.
+# The memories have a typical view only and the specification's memory figures name no corner, so power is taken at
+# the typical corner, as in the project's own figures.
 [power]
 workload = "test=workload"
+from_ns = "cycles_per_pose_start_ns"
+to_ns = "cycles_per_pose_end_ns"
+corner = "TT"

@@ -25,15 +25,19 @@ set pin_sides {
 }
 
 # POWER GRID
-# The bumps are 50 um apart, VDD and VSS alternating, so each mesh layer has a strap pair every 100 um.
+# Bumps on a 50 um pitch, VDD and VSS alternating in both directions. A pad covers three M9 straps of its net.
 set bump_pitch 50.0
 set bump_offset 25.0
+set bump_pad 16.0
 set m5_pitch 5.4
 set m6_pitch 5.4
-set m7_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_pitch [expr {$lane_pitch / 16}]
 set m8_width 2.0
+set m8_pitch [expr {$bump_pitch / 8}]
 set m9_width 2.0
-set m9_bundle {-3.2 0.0 3.2}
+set m9_pitch [expr {$bump_pitch / 8}]
 
 # PLACEMENT
 set place_density 0.60
