@@ -23,7 +23,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS: 593.2 ps on `clk` with 94.8 ps of skew, 549.9 ps on `cfg_clk` (estimate, run T6's tree placed with run L5 routed); routed runs T4 and L4 gave 1,125.9 ps, 313.8 ps and 1,504.8 ps | `clock-insertion` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.9% and 26.9% of 67.2 mW (standard cells at TT, final netlists and parasitics); no memory enabled when idle, only lane 0's and the top's with one lane busy | `power-figures` on runs T4 and L4 |
-| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps: top 5.29% (VDD) and 3.00% (VSS), lane 1.24% and 1.65% on run L4's grid; sign-off on the top 15.98% on VDD inside the lanes; sign-off on run L5's lane 0.28% at 1.0 x | `ir-top`, `ir-lane` on runs T4 and L4; sign-off `ir` |
+| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps: top 5.29% (VDD) and 3.00% (VSS), lane 1.24% and 1.65% on run L4's grid; sign-off on run T4's top 19.08% on VDD at the workload's steady 438.8 mW, of which the new M8 and M9 meshes leave 2.31% and 2.42% in a solve with sign-off's model on T4's routed top (estimate, not yet a sign-off run); sign-off on run L5's lane 0.34% and 0.32% at 103.4 mW | `ir-top`, `ir-lane` on runs T4 and L4; sign-off `ir`; `runs/top_power_grid.rst` |
 | Layers | lane M1-M6, top M1-M7, M8-M9 power | set in the flow and held by the floorplan check; lane routed on M2-M6, top on M2-M7 | runs L5, T4 |
 | Scan | full scan, 20 chains | every flop a scan flop; 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L5 and T4 |
 | Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
@@ -47,7 +47,7 @@ Open:
 
 - The lane (run L5) misses sign-off on small items only: hold by 7.5 ps at FF on four input endpoints, ten pins 6 ps over the slew limit, six clock pins over 60 ps of slew at TT, and 12 M4 spacing markers next to grid memories. These are listed in `signoff/pending` and are next for an ECO stage.
 - The top (run T4) was routed on the tree builder's unrepaired tree and carries run L4's lane, so its slack, clocks, electrical, IR drop, DRC and LVS are open. Its own tree, balanced to the routed lane (run T6), brings the flat insertion to 593.2 ps with 94.8 ps of skew at placement, and repair then meets setup within 1 ps and hold. Global routing of runs T5 to T7 overflows in one column in the middle of the strip, before repair too, so the top is not routed on its own tree (runs/top_route_6.rst). The `rtl` check leaves 1,695 of the top's registers unmatched.
-- The top's grid: sign-off reads 15.98% of drop on VDD inside the lanes, and the own map 5.29% in the middle of the strip.
+- The top's grid: sign-off reads 19.08% of drop on VDD on run T4's grid. The grid is now sized from the currents of each strap and via (doc/plan.rst), and a solve with sign-off's own model gives 2.31% and 2.42% on the new meshes, against 1.8%. The rest comes from the memory views, which charge their clock energy whether enabled or not, and from the analysis drawing each lane pin's current at its middle. Sign-off has not run on the new grid, which needs a routed top.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
 ## Layout of the repository
