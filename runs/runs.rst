@@ -162,3 +162,15 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - overflow at extra iteration 26, stopped
      - not run
      - ``top_route_6.rst``
+   * - T8
+     - top
+     - as T7; AXI4-Lite pins spread over 144 um east of the clock pin
+     - placement and clock tree; global route probe on the tree; repair started
+     - 52,508 at synthesis, run T2
+     - 133,928 with the lanes at the floorplan, 74%
+     - -46.4 placed
+     - -121.9 placed
+     - not run
+     - 119 after three congestion iterations on the tree (T6: 1,633)
+     - not run
+     - ``top_route_6.rst``

@@ -1,5 +1,5 @@
-Runs T6 and T7: the top's tree balanced to the routed lane
-=========================================================
+Runs T6 to T8: the top's tree balanced to the routed lane
+========================================================
 
 Both runs start from run T5's placement (``4_place.odb``, synthesis of run T2) and read run L5's routed lane views,
 whose slow view gives 292.7 ps of internal latency (T5 used the tree stage's 308.8 ps). Neither run was routed:
@@ -142,6 +142,38 @@ copies' pins (``grid_origin``, ``link_sphere_count``) now lie 42 to 67 um from t
 78 um in run L4, and the grid-write pins 2 to 31 um, against 26 to 39 um. Run T4, placed and routed with run L4's
 lane and no repair after its tree, needed four extra iterations and no more.
 
+Trial T8: the AXI4-Lite pins spread east of the clock
+-----------------------------------------------------
+
+``place_pins`` had packed the AXI4-Lite pins (about 100) into 10 um just west of the clock pin (x = 330.8 to
+340.9 um), between the sine table at the middle and the configuration registers east of it (x = 380 to 392 um). Run
+T8 places them one by one, evenly over the 144 um east of the clock pin on M5 tracks, and moves the test pins west
+of the clock. It was placed and given its tree from the committed flow of run T7 with that change, and the same
+probe (three congestion iterations) was run on its tree before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe on the tree, before repair
+     - T6
+     - T8
+   * - Overflowing edges (M2, M4, M6)
+     - 1,633 (247, 535, 732)
+     - 119 (15, 40, 53)
+   * - Congested gcells
+     - 833
+     - 88
+   * - Placement WNS at SS
+     - -24.7 ps (run T5's placement)
+     - -46.4 ps at ``scan_out[13]``
+   * - Top sinks at SS in the tree log, all groups but one sink
+     - 478.9 to 588.7 ps
+     - 495.7 to 574.6 ps
+
+What overflow is left lies at x = 325 to 375 um again, mostly from y = 180 to 240 um. T8's worst placed path now
+runs from lane 3's scan output to the test pins west of the clock. Its repair and global route were started at the
+end of this pass, so T8 has no repaired or routed figure here.
+
 Detailed routing of run T4
 --------------------------
 
@@ -155,6 +187,6 @@ What was not done
 
 - Neither run was routed, so no top figure here comes from extracted parasitics, and the top's whole sign-off still
   rests on run T4.
-- What in the placement crowds the middle column (the sine table, the AXI4-Lite pins and configuration registers
-  at the middle of the north edge, or the lanes' new pin positions) was not separated by a trial.
+- Trial T8 took only the AXI4-Lite pins out of the middle column. The sine table and the lanes' pin positions were
+  not tried.
 - T7's two unconverged branches were not fixed.
