@@ -173,7 +173,7 @@ All lane pins are on the north edge on M5, in seven groups from west to east. Ea
 
 ``flow/lane/pins.tcl`` spreads each group evenly over its span in name order, so the bits of a bus run west to east, and puts each pin on the nearest M5 track as a 0.024 by 0.084 um shape at the die edge. The frame broadcast is the densest group, with a pin every 0.18 um (about four tracks). The script fails when a group has less than two track pitches a pin or a port is in no group. We don't use ``place_pins`` for the lane, since it packed each group at its least pin distance against one end of its span. In run L4 the frame pins took 20 um of their 47 um span, and the port and hold buffers under them were too dense to route.
 
-The top die is 693.036 by 263.52 um. The lanes stand in a row at y = 4.32 um with origins 173.232 um apart (11.988 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is 52.8 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The sine table is at the middle with its pins facing west, toward the kinematics engine. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port. The two 256x32 memories are told apart by name: the result buffer is the one inside the result path. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the two root clock gates stand at the head of the lanes' trunk.
+The top die is 693.036 by 263.52 um. The lanes stand in a row at y = 4.32 um with origins 173.232 um apart (11.988 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is 52.8 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The sine table is at the middle with its pins facing west, toward the kinematics engine. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port. The two 256x32 memories are told apart by name: the result buffer is the one inside the result path. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the two root clock gates stand at the head of the lanes' trunk. The AXI4-Lite pins are placed one by one, evenly over the 144 um east of the clock pin on M5 tracks, and test is just west of it. ``place_pins`` had packed them into 10 um beside the clock, and that column overflowed in global routing (runs T5 to T8).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
