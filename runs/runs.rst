@@ -165,12 +165,12 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T8
      - top
      - as T7; AXI4-Lite pins spread over 144 um east of the clock pin
-     - placement and clock tree; global route probe on the tree; repair started
+     - clock tree and repair; global route probe on the tree; global route started
      - 52,508 at synthesis, run T2
-     - 133,928 with the lanes at the floorplan, 74%
-     - -46.4 placed
-     - -121.9 placed
-     - not run
+     - 135,564 with the lanes after repair, 75%
+     - -46.4 placed; -73.5 after repair
+     - -121.9 placed; -858.5 after repair
+     - +14.9 after hold repair (2,434 insertions)
      - 119 after three congestion iterations on the tree (T6: 1,633)
      - not run
      - ``top_route_6.rst``

@@ -171,8 +171,9 @@ probe (three congestion iterations) was run on its tree before repair:
      - 495.7 to 574.6 ps
 
 What overflow is left lies at x = 325 to 375 um again, mostly from y = 180 to 240 um. T8's worst placed path now
-runs from lane 3's scan output to the test pins west of the clock. Its repair and global route were started at the
-end of this pass, so T8 has no repaired or routed figure here.
+runs from lane 3's scan output to the test pins west of the clock. The repair after the tree left setup at -73.5 ps
+(TNS -858.5 ps), against T6's -0.8 ps, with hold at +14.9 ps after 2,434 insertions. The setup paths were not read.
+Its global route was started at the end of this pass.
 
 Detailed routing of run T4
 --------------------------
