@@ -128,10 +128,17 @@ build/%/6_1_global_route.odb: build/%/5_cts.odb $(call stamps,flow/global_route.
 build/%/6_2_route.odb: build/%/6_1_global_route.odb $(call stamps,flow/detail_route.tcl)
 	$(stage_env) $(OPENROAD) flow/detail_route.tcl > build/$*/6_2_route.log
 
+# ECO
+# A level with flow/LEVEL/eco.tcl repairs its routed database in an ECO stage, which the final stage then reads.
+build/lane/6_3_eco.odb: build/lane/6_2_route.odb $(call stamps,flow/eco.tcl flow/lane/eco.tcl)
+	$(stage_lane) $(OPENROAD) flow/eco.tcl > build/lane/6_3_eco.log
+
 # FINAL DATABASE, NETLIST AND PARASITICS
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef &: build/%/6_2_route.odb \
   $(call stamps,flow/final.tcl)
 	$(stage_env) $(OPENROAD) flow/final.tcl > build/$*/6_final.log
+
+build/lane/6_final.odb build/lane/6_final.def build/lane/6_final.v build/lane/6_final.spef: build/lane/6_3_eco.odb
 
 # GDS
 # The memories have no layout in the platform, so their cells stay empty in the stream (GDS_ALLOW_EMPTY).

@@ -271,6 +271,7 @@ Lane
 - The lane gate drives three ``BUFx16f`` placed 3 um south of it. One drives the unit gates, one is the root of the memories' tree and one the root of the registers' tree. Driving all the unit gates itself gave the lane gate 180 ps of output slew.
 - Each memory clock pin gets a ``BUFx4`` at the pin, so the memories' tree sees light sinks. Hung directly on the tree, the pins (25 fF each) loaded its leaves to over 100 ps of slew.
 - The builder runs with ``-clk_nets`` on the two roots' nets and every gate's output net. The gates and the new buffers are locked and marked as netlist cells while it runs, since otherwise it moves them or skips the net of a driver that it takes for one of its own buffers.
+- Registers that share a net with the tree's buffers get a ``BUFx4`` of their own at their middle, and a buffer that drives only registers moves to their middle when it stands more than a cluster's diameter (30 um) from it. The builder clusters registers only in trees of more than 200 sinks, so the smaller gate trees end in H-tree buffers that drive their registers directly, and it left one of them 54 um from its registers beside a memory column in run L5. A register that it clustered alone stayed on a branch, which the global router then routed as a leaf on M2 and M3. The builder sized both with M5's resistance, and in run L5 they gave up to 67.2 ps of clock pin slew at TT against 60 ps. On placement parasitics the worst register clock pin of the lane's tree then reads 33.7 ps at TT, against 77.2 ps for run L5's tree.
 - The trees are balanced at SS on placement parasitics. Each tree root, unit gate, gate on the ungated root and ungated register is one group. The latest group's mean arrival sets the target, and in each round every group whose sinks arrive more than 10 ps early on average gets one more ``BUFx4`` ahead of its input. The rounds stop when one inserts nothing. Each group gets a chain of its own, because a buffer shared by several gates overshot as its load grew.
 
 Top
@@ -357,10 +358,24 @@ Global routing runs ``pin_access`` and then ``global_route`` with 50 congestion 
 
 ``flow/detail_route.tcl`` runs ``detailed_route`` on the guides for ``route_iterations`` passes (6 in the lane, 4 at the top) and writes the violations that remain to ``6_2_route_drc.rpt``. The lane's later passes removed few markers each, so the count left is for the sign-off routing check to report.
 
+ECO
+~~~
+
+A level with ``flow/LEVEL/eco.tcl`` repairs its routed database in an ECO stage, ``flow/eco.tcl``, which writes ``6_3_eco.odb``. The level's file holds the stage's margins. The lane has one, and the top does not yet. The stage finds its work by query on the routed and extracted database, so it serves a rebuilt database as well, and on a clean one it finds nothing and writes the database unchanged.
+
+The stage runs at most two rounds. Each extracts the database, reports setup and hold, slew and clock pin slew at every corner, and repairs:
+
+- Memory stacks. The router's report names a net and an instance in each spacing marker. Where the net is on a memory that stands on the named one, the marker is that memory's lowest pin, 48 nm above the lower memory's obstruction, which the ASAP7 technology holds to the 72 nm wide-metal spacing (``USEMINSPACING OBS OFF``). No route to the pin can clear it, so the upper memory and every memory stacked on it rise by one track of the pin's layer, and their supply vias rise with them. In the lane, each column's second, third and fourth memories rise by 48, 96 and 144 nm.
+- Clock pins over 55 ps at the slowest corner. Registers on a branch of the tree get a ``BUFx4`` of their own, a leaf buffer more than 30 um from its sinks moves to their middle, and any other driver is sized up until its sinks are under the limit.
+- Slew over 90% of the library's limit, by sizing up the driver.
+- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps.
+
+The changed cells are then placed with every other cell locked, every net on a changed cell or a risen memory loses its wires, and the incremental global route gives them guides. The router keeps every net that has its wires in its first three passes and routes the others, but it visits the whole lane in each pass, so a round takes about as long as a routing run. The second round works on the first one's routed and extracted result. Extraction runs on a copy of the database in a session of its own (``flow/parasitics.tcl``), since ``extract_parasitics`` rewrites the wires in a form that the router then reads as broken (62,132 markers on the unchanged routed lane against 148).
+
 Final database and GDS
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/final.tcl`` fills the rows with ``FILLERxp5_ASAP7_75t_L`` and ``FILLER_ASAP7_75t_L`` after routing. The fillers carry only the M1 rails, so they touch no wire. It joins their supplies, checks the placement and both supply nets, and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``. Before writing, it renames every net that shares its name with an instance, since ``insert_buffer`` names a buffer and its output net alike and a SPEF reader then takes the net's nodes for the buffer's pins. The netlist leaves out fill and taps, which have no logic. Parasitics are extracted with the platform's one rule set (``rcx_patterns.rules``), which therefore stands for every corner, and written to ``6_final.spef``.
+``flow/final.tcl`` reads ``6_3_eco.odb`` where the level has an ECO stage and ``6_2_route.odb`` elsewhere. It fills the rows with ``FILLERxp5_ASAP7_75t_L`` and ``FILLER_ASAP7_75t_L`` after routing. The fillers carry only the M1 rails, so they touch no wire. It joins their supplies, checks the placement and both supply nets, and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``. Before writing, it renames every net that shares its name with an instance, since ``insert_buffer`` names a buffer and its output net alike and a SPEF reader then takes the net's nodes for the buffer's pins. The netlist leaves out fill and taps, which have no logic. Parasitics are extracted with the platform's one rule set (``rcx_patterns.rules``), which therefore stands for every corner, and written to ``6_final.spef``.
 
 KLayout streams ``6_final.gds`` from the DEF with the platform's cell layouts, and at the top with the lane's GDS for its four instances. The technology file for KLayout is made from the platform's template with the technology, cell and memory LEFs, and at the top the lane's LEF. The platform has no layout for the memories, so their cells stay empty in the stream (``GDS_ALLOW_EMPTY``).
 

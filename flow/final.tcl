@@ -2,7 +2,12 @@ set ::env(LIB_CORNERS) "SS"
 source flow/libraries.tcl
 source flow/$level/settings.tcl
 
-read_db $build_dir/6_2_route.odb
+# A level with an ECO stage is finished from the ECO's database.
+set routed 6_2_route
+if {[file exists flow/$level/eco.tcl]} {
+  set routed 6_3_eco
+}
+read_db $build_dir/$routed.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc

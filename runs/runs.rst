@@ -174,3 +174,15 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 119 after three congestion iterations on the tree (T6: 1,633)
      - not run
      - ``top_route_6.rst``
+   * - L6
+     - lane
+     - as L5; ECO stage on L5's routed database
+     - ECO routed; final stage and sign-off not run
+     - 46 cells changed from L5
+     - as L5
+     - +33.0 (ECO's own extraction)
+     - 0.0
+     - +10.5 at FF (ECO's own extraction)
+     - 0
+     - 0 router markers
+     - ``lane_eco_6.rst``

@@ -6,6 +6,14 @@ synth = "build/lane/1_synth.v"
 odb = "build/lane/6_final.odb"
 gds = "build/lane/6_final.gds"
 
+# ECO
+# The final layout is the routed database after the ECO stage, which may change sizes, buffers, delay cells and
+# placement only.
+[frozen]
+start = "build/lane/6_2_route.odb"
+keep = ["logic", "pins", "outline", "pin_order"]
+reason = "the ECO stage repairs hold, slew and clock pin slew and clears the grid memories' stacking markers on the routed lane; the logic, the pins, their order and the outline stay as routed"
+
 # MODES
 [[mode]]
 name = "func"

@@ -141,6 +141,56 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# REGISTERS ON BRANCHES AND FAR LEAVES
+# The tree builder clusters a tree's registers only above 200 of them, so the smaller gate trees end in H-tree
+# buffers that drive registers directly, and it may leave such a buffer beside a memory column, far from its
+# registers. A register that it clusters alone stays on a branch beside the branch's buffers, and the global router
+# then routes the whole branch as a leaf on M2 and M3. The builder sized both with M5's resistance, and in run L5
+# they gave up to 67 ps of clock pin slew at TT against 60. Registers on a branch get a buffer of their own beside
+# them, and a buffer farther from its registers than a cluster's diameter moves to their middle.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isClocked] && [clock_gate_of $iterm] eq "NULL" && ![[$iterm getInst] isBlock]} {
+      lappend registers $iterm
+    } elseif {[[$iterm getInst] getFirstOutput] ne "NULL" && [[[$iterm getInst] getFirstOutput] getNet] ne "NULL"} {
+      # The builder's dummy loads drive nothing and do not make a branch.
+      lappend others $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $registers]
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle_x [expr {$sum_x / [llength $registers]}]
+  set middle_y [expr {$sum_y / [llength $registers]}]
+  if {[llength $others]} {
+    insert_buffer -load_pins [lmap iterm $registers {sta_pin $iterm}] -buffer_cell $balance_buffer \
+      -location [list [expr {$middle_x / double($scale)}] [expr {$middle_y / double($scale)}]] \
+      -buffer_name branch_registers -net_name branch_registers_net
+    puts "[$net getName]: [llength $registers] registers on a branch get a buffer"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {(abs($middle_x - $x) + abs($middle_y - $y)) / double($scale)}]
+  if {$distance > $clock_cluster_diameter} {
+    [$driver getInst] setLocation $middle_x $middle_y
+    puts [format "%s: its driver moves %.1f um to its %d registers" [$net getName] $distance [llength $registers]]
+  }
+}
+detailed_placement
+
 # BALANCE
 # The tree builder does not balance the trees of different gates against each other, and the pin's own registers
 # and gates have no tree at all. The slowest tree sets the target, and every other tree root, gate or register on

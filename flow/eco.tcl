@@ -1,0 +1,433 @@
+set ::env(LIB_CORNERS) "SS TT FF"
+source flow/libraries.tcl
+source flow/$level/settings.tcl
+source flow/$level/eco.tcl
+
+read_db $build_dir/6_2_route.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+
+# NET NAMES
+# As in the final stage, a net that shares an instance's name takes a suffix, so that the SPEF read back here
+# annotates it.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+proc sta_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc db_inst {pin} {
+  return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
+proc pin_location {pin} {
+  global scale
+  lassign [[[db_inst $pin] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  return [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
+}
+
+proc middle {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# The next stronger cell of the same function and threshold, from the cells that repair may use.
+proc stronger {master} {
+  global dont_use_cells
+  if {![regexp {^(\w+?)x(\d+)(f?)_(ASAP7_\w+)$} $master -> base drive fast flavour]} {
+    return ""
+  }
+  set best ""
+  foreach name [lsort -unique [lmap cell [get_lib_cells */${base}x*_$flavour] {get_name $cell}]] {
+    if {![regexp "^${base}x(\\d+)(f?)_$flavour\$" $name -> other_drive other_fast]} continue
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred} continue
+    set rank [expr {$other_drive * 2 + ($other_fast eq "f")}]
+    if {$rank > $drive * 2 + ($fast eq "f") && ($best eq "" || $rank < $best_rank)} {
+      set best $name
+      set best_rank $rank
+    }
+  }
+  return $best
+}
+
+proc size_up {inst} {
+  set master [stronger [[$inst getMaster] getName]]
+  if {$master eq ""} {
+    return 0
+  }
+  replace_cell [get_cells [sta_name $inst]] $master
+  return 1
+}
+
+# PARASITICS AND TIMING
+# Extraction rewrites the wires in a way that the router then reads as broken (62,132 markers on the unchanged
+# lane against 148), so each state is extracted from a copy in a session of its own. The platform has one set of
+# extraction rules, used at every corner.
+proc extract {} {
+  global build_dir
+  set ::env(PARASITICS_ODB) $build_dir/6_3_eco_work.odb
+  set ::env(PARASITICS_SPEF) $build_dir/6_3_eco.spef
+  write_db $::env(PARASITICS_ODB)
+  exec openroad -exit -no_init -threads $::env(NUM_THREADS) flow/parasitics.tcl >> $build_dir/6_3_eco_parasitics.log \
+    2>@1
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(PARASITICS_SPEF)
+  }
+}
+
+proc clock_pins {} {
+  return [all_registers -clock_pins]
+}
+
+proc report_state {title} {
+  global eco_clock_slew_limit
+  puts "$title:"
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup %.1f ps, hold %.1f ps" $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  set hold_ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  puts "  hold endpoints below 0: [llength $hold_ends]"
+  puts "  pins over their slew limit: [sta::max_slew_violation_count]"
+  foreach corner [sta::scenes] {
+    set worst 0.0
+    set over 0
+    foreach pin [clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set slew 0.0
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 3])}]
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $eco_clock_slew_limit} {
+        incr over
+      }
+    }
+    puts [format "  %s: clock pin slew up to %.1f ps, %d pins over %d ps" $corner $worst $over $eco_clock_slew_limit]
+  }
+}
+
+set changed {}
+set moved_nets {}
+
+proc mark_changed {inst} {
+  global changed
+  dict set changed $inst 1
+}
+
+# MEMORY STACKS
+# The router names a net and an instance in each spacing marker. A marker between a memory's pin and the memory
+# below it is the lowest pin, one track above that memory's obstruction, which the technology holds to the
+# wide-metal spacing (USEMINSPACING OBS OFF), so no route to the pin can clear it. The upper memory, and every memory
+# stacked on it, rises by one track of the pin's layer. Its supply vias move with it.
+proc lift_memories {report} {
+  global block moved_nets
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+
+  set lifts {}
+  foreach {- sources layer} [regexp -all -inline {violation type: Metal Spacing\s+srcs: ([^\n]*)\n\s+bbox = [^\n]* on Layer (\S+)} $text] {
+    if {![regexp {inst:(\S+)} $sources -> lower_name] || ![regexp {net:(\S+)} $sources -> net_name]} continue
+    set lower [$block findInst $lower_name]
+    set net [$block findNet $net_name]
+    if {$lower eq "NULL" || $net eq "NULL" || ![[$lower getMaster] isBlock]} continue
+    set lower_box [$lower getBBox]
+    foreach iterm [$net getITerms] {
+      set upper [$iterm getInst]
+      set box [$upper getBBox]
+      if {[[$upper getMaster] isBlock] && $upper ne $lower && [$box yMin] == [$lower_box yMax]
+          && [$box xMin] < [$lower_box xMax] && [$box xMax] > [$lower_box xMin]} {
+        dict lappend lifts $upper [[[ord::get_db_tech] findLayer $layer] getPitch]
+      }
+    }
+  }
+
+  set lift {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict for {upper pitches} $lifts {
+      set upper_box [$upper getBBox]
+      if {[$upper_box yMin] <= [$box yMin] && [$upper_box xMin] < [$box xMax] && [$upper_box xMax] > [$box xMin]} {
+        dict incr lift $inst [lindex $pitches 0]
+      }
+    }
+  }
+
+  dict for {inst rise} $lift {
+    set box [$inst getBBox]
+    set top_layer 0
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        set top_layer [expr {max($top_layer, [$layer getRoutingLevel])}]
+      }
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} continue
+      foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+          if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]
+              || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+          set via [$shape getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$shape getTechVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] != $top_layer} continue
+          lassign [$shape getViaXY] x y
+          set type [$shape getWireShapeType]
+          odb::dbSBox_destroy $shape
+          odb::dbSBox_create $wire $via $x [expr {$y + $rise}] $type
+        }
+      }
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $rise}]
+    $inst setPlacementStatus $status
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved_nets $net 1
+      }
+    }
+    puts "[$inst getName] rises by [expr {$rise / double([$block getDbUnitsPerMicron])}] um"
+  }
+}
+
+# CLOCK PINS
+# A register or memory clock pin over the limit is mended at its driver. Registers that hang on a branch of the
+# tree, beside its buffers, get a buffer of their own, and the branch then goes to the router's clock layers. A leaf
+# driver farther from its sinks than a sink cluster's diameter moves to their middle, and any other driver is sized
+# up until its sinks are under the limit.
+proc repair_clock_pins {} {
+  global eco_clock_slew_limit eco_clock_leaf_buffer clock_cluster_diameter
+  set sink_names {}
+  foreach pin [clock_pins] {
+    dict set sink_names [get_full_name $pin] 1
+  }
+  set nets {}
+  foreach pin [clock_pins] {
+    if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set sinks {}
+    set others {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[dict exists $sink_names [get_full_name $load]]} {
+        lappend sinks $load
+      } else {
+        lappend others $load
+      }
+    }
+    if {[llength $driver] != 1} {
+      puts "clock net $name: no single cell driver, left as it is"
+      continue
+    }
+
+    if {[llength $others]} {
+      insert_buffer -load_pins $sinks -buffer_cell $eco_clock_leaf_buffer -location [middle $sinks] \
+        -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+      set buffer [db_inst [get_pins -of_objects [get_nets -of_objects [lindex $sinks 0]] -filter "direction == output"]]
+      mark_changed $buffer
+      puts "clock net $name: [llength $sinks] registers on a branch get [$buffer getName]"
+      continue
+    }
+
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [middle $sinks] sink_x sink_y
+    set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+    set inst [db_inst $driver]
+    if {$distance > $clock_cluster_diameter} {
+      set scale [[ord::get_db_block] getDbUnitsPerMicron]
+      $inst setLocation [expr {round($sink_x * $scale)}] [expr {round($sink_y * $scale)}]
+      mark_changed $inst
+      puts [format "clock net %s: %s moves %.1f um to its %d sinks" $name [$inst getName] $distance [llength $sinks]]
+      continue
+    }
+
+    set worst [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+    set from [[$inst getMaster] getName]
+    while {$worst > $eco_clock_slew_limit && [size_up $inst]} {
+      set worst [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      mark_changed $inst
+    }
+    puts [format "clock net %s: %s from %s to %s, %.1f ps" $name [$inst getName] $from [[$inst getMaster] getName] \
+      $worst]
+  }
+}
+
+# SLEW
+# A driver whose loads exceed the library's slew limit, less the margin, is sized up.
+proc repair_slew {} {
+  global eco_slew_margin
+  set limit [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin)}]
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > $limit} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set driver [get_pins $name]
+    set net [get_nets -of_objects $driver]
+    set inst [db_inst $driver]
+    set from [[$inst getMaster] getName]
+    set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+    while {$worst > $limit && [size_up $inst]} {
+      set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      mark_changed $inst
+    }
+    puts [format "slew on %s: %s from %s to %s, %.1f ps" [get_full_name $net] [$inst getName] $from \
+      [[$inst getMaster] getName] $worst]
+  }
+}
+
+# HOLD
+# Every endpoint under the hold margin gets a delay cell at its pin, the smallest that meets the margin at every
+# corner while the endpoint keeps its setup margin. The delay cells are freed for this alone.
+proc repair_hold {} {
+  global hold_cells eco_hold_margin eco_setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    dict set pins [get_full_name [get_property $end endpoint]] 1
+  }
+  foreach name [dict keys $pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin is_port]} {
+      puts "hold at [get_full_name $pin]: an output port, left as it is"
+      continue
+    }
+    set before [get_property $pin slack_min]
+    insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [pin_location $pin] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[get_property $pin slack_max] < 0 && [llength $cell] == 1} {
+      puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup" [get_full_name $pin] $before]
+      remove_buffers [list $cell]
+      continue
+    }
+    foreach master [lrange $hold_cells 1 end] {
+      if {[get_property $pin slack_min] >= $eco_hold_margin} break
+      set slower [get_property [get_cells $cell] ref_name]
+      replace_cell $cell $master
+      if {[get_property $pin slack_max] < $eco_setup_margin} {
+        replace_cell $cell $slower
+        break
+      }
+    }
+    mark_changed [sta::sta_to_db_inst $cell]
+    puts [format "hold at %s: %.1f ps, %s gives %.1f ps with %.1f ps of setup" [get_full_name $pin] $before \
+      [get_property $cell ref_name] [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+}
+
+# PLACEMENT AND ROUTING OF THE CHANGES
+# Only new, moved and resized cells are placed; every other cell is locked meanwhile. Each net on a changed cell
+# or a risen memory loses its wires and is routed again from new guides.
+proc route_changes {round} {
+  global block changed moved_nets build_dir route_iterations
+  set locked {}
+  foreach inst [dict keys $changed] {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets $moved_nets
+  foreach inst [dict keys $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "round $round: [dict size $changed] cells changed, [dict size $nets] nets routed again"
+
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
+    -save_guide_updates
+  set changed {}
+  set moved_nets {}
+}
+
+# ROUNDS
+# The second round finds what the first left or caused, on the routed and extracted result of the first.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set drc_report $build_dir/6_2_route_drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  extract
+  report_state "before round $round"
+  global_route -start_incremental
+  lift_memories $drc_report
+  repair_clock_pins
+  repair_slew
+  repair_hold
+  if {![dict size $changed] && ![dict size $moved_nets]} {
+    global_route -end_incremental
+    break
+  }
+  route_changes $round
+  set drc_report $build_dir/6_3_eco_drc.rpt
+}
+
+extract
+report_state "after the ECO"
+global_connect
+write_db $build_dir/6_3_eco.odb
