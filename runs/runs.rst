@@ -165,13 +165,13 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T8
      - top
      - as T7; AXI4-Lite pins spread over 144 um east of the clock pin
-     - clock tree and repair; global route probe on the tree; global route started
+     - clock tree and repair; global route stopped with overflow
      - 52,508 at synthesis, run T2
      - 135,564 with the lanes after repair, 75%
      - -46.4 placed; -73.5 after repair
      - -121.9 placed; -858.5 after repair
      - +14.9 after hold repair (2,434 insertions)
-     - 119 after three congestion iterations on the tree (T6: 1,633)
+     - 119 after three congestion iterations on the tree (T6: 1,633); the full route after repair still overflowed after 50 iterations, stopped
      - not run
      - ``top_route_6.rst``
    * - L6

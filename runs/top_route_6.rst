@@ -173,7 +173,7 @@ probe (three congestion iterations) was run on its tree before repair:
 What overflow is left lies at x = 325 to 375 um again, mostly from y = 180 to 240 um. T8's worst placed path now
 runs from lane 3's scan output to the test pins west of the clock. The repair after the tree left setup at -73.5 ps
 (TNS -858.5 ps), against T6's -0.8 ps, with hold at +14.9 ps after 2,434 insertions. The setup paths were not read.
-Its global route was started at the end of this pass.
+Its full global route ran all 50 extra iterations with overflow left, then took the non-default rule off a clock net and began another 50; it was stopped at the eighth of those. The probe's 119 edges on the tree were therefore not the whole story: the repair's 2,434 hold insertions and its setup buffers add demand in the same column, and T8 is not routable as it stands.
 
 Detailed routing of run T4
 --------------------------
