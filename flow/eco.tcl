@@ -14,12 +14,14 @@ set scale [$block getDbUnitsPerMicron]
 
 # NET NAMES
 # As in the final stage, a net that shares an instance's name takes a suffix, so that the SPEF read back here
-# annotates it.
+# annotates it. The routed database with these names is kept as the start that sign-off compares the final layout
+# with, since a netlist that names a net and a cell alike cannot be read.
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_net"
   }
 }
+write_db $build_dir/6_3_eco_start.odb
 
 proc sta_name {object} {
   return [string map {\\ {}} [$object getName]]

@@ -50,11 +50,66 @@ at four threads, under load).
 The ECO's hold figures come from its own extraction, which read sign-off's -7.5 ps at FF as -3.8 ps, so its margin
 is 10 ps.
 
+Sign-off
+--------
+
+A whole ``signoff run signoff/lane.toml -j 4`` on the final stage's database of run L6, in a working copy whose
+configuration had the ``[frozen]`` table above but still took sign-off's power over the whole workload run at its
+default corner, ended::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - run L5
+     - run L6
+   * - Setup at SS
+     - +30.9 ps
+     - +33.0 ps
+   * - Hold at SS, TT, FF
+     - +4.3, -1.9, -7.5 ps
+     - +26.0, +15.8, +8.0 ps
+   * - Slew at SS
+     - 10 pins over 320 ps, worst 325.8 ps
+     - none over, worst 274.0 ps
+   * - Clock pin slew at TT
+     - 6 of 2,735 over 60 ps, worst 67.2 ps
+     - none over, worst 44.7 ps
+   * - Clock latency, skew, port skew at SS
+     - 278.4, 49.4, 16.1 ps
+     - 278.9, 45.7, 15.6 ps
+   * - Router markers, DRC, IR drop
+     - 12, 0, 0.28%
+     - 0, 0, 0.28%
+   * - Netlist cells, area
+     - 30,219, 16,429 um2
+     - 30,282, 16,433 um2
+
+The frozen check found logic, pins, pin order and outline unchanged, with 63 cells added, 22 resized, 27 moved and
+1,805 nets routed again. Its first run failed because run L5's routed database names a net and a cell alike
+(``clock_delay5590``), which sign-off's reader refuses, so the ECO stage now also writes its start with the final
+stage's net names (``6_3_eco_start.odb``). For this run that start was written by the same code in a session of its
+own, not by running the 2 h 48 min ECO again. The ECO took two rounds (router 1 h 27 min and 1 h 6 min at four
+threads).
+
+.. image:: images/lane_eco_l6.png
+
+Hold cells of run L5 by the kind of their worst path (FF, scan_en freed): scan shift between flops under different
+gates 979, under one gate 426, input ports 690, memory input pins 447, register to register under different gates
+160. The memories' Liberty asks for a flat 50 ps of hold at every input, and the port registers clocked after the
+mean arrival need the difference, since the minimum input delay counts from the mean.
+
 What was not done
 -----------------
 
-- The final stage, the views and the lane's whole sign-off were not run on run L6 in this pass, so the lane's
-  pending rows stay, and the top still reads run L5's views.
+- The whole sign-off ran before the lane's ``[power]`` setting moved to the workload's steady span at TT (run
+  ``runs/top_power_grid.rst``), so its power and drop figures are the old setting's and the lane has not been signed
+  off with the committed configuration. The power analysis there gave the lane 0.34% and 0.32% of drop at 103.4 mW.
+- Larger memory clock buffers load the memory tree's two root branches more: inner buffer inputs read up to
+  152.9 ps at SS (L5: 125.7 ps), which sign-off does not judge. Repeaters there belong in the tree stage.
+- The top still reads run L5's views, and the project's own checks other than the scan shift were not run on L6.
 - The tree stage's new handling of branch registers and far leaf buffers ran in an earlier form on run L5's
   placement only (8 nets changed, balance converged in 11 rounds). The committed form has not been run.
 - The 2,702 hold cells of run L5 were not cut: ordering the chains after the tree removes about a fifth of them

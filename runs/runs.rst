@@ -177,12 +177,12 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - L6
      - lane
      - as L5; ECO stage on L5's routed database
-     - ECO routed; final stage and sign-off not run
+     - ECO, final stage, views, whole sign-off: SIGNOFF PASS
      - 46 cells changed from L5
      - as L5
-     - +33.0 (ECO's own extraction)
+     - +33.0
      - 0.0
-     - +10.5 at FF (ECO's own extraction)
+     - +8.0 at FF
      - 0
      - 0 router markers
      - ``lane_eco_6.rst``

@@ -8,9 +8,9 @@ gds = "build/lane/6_final.gds"
 
 # ECO
 # The final layout is the routed database after the ECO stage, which may change sizes, buffers, delay cells and
-# placement only.
+# placement only. The start is the routed database as the ECO stage reads it, with the final stage's net names.
 [frozen]
-start = "build/lane/6_2_route.odb"
+start = "build/lane/6_3_eco_start.odb"
 keep = ["logic", "pins", "outline", "pin_order"]
 reason = "the ECO stage repairs hold, slew and clock pin slew and clears the grid memories' stacking markers on the routed lane; the logic, the pins, their order and the outline stay as routed"
 
