@@ -104,12 +104,14 @@ mean arrival need the difference, since the minimum input delay counts from the 
 What was not done
 -----------------
 
-- The whole sign-off ran before the lane's ``[power]`` setting moved to the workload's steady span at TT (run
-  ``runs/top_power_grid.rst``), so its power and drop figures are the old setting's and the lane has not been signed
-  off with the committed configuration. The power analysis there gave the lane 0.34% and 0.32% of drop at 103.4 mW.
+- The first whole sign-off ran before the lane's ``[power]`` setting moved to the workload's steady span at TT (run
+  ``runs/top_power_grid.rst``). A second whole run, ``signoff run signoff/lane.toml --record -j 4`` on the committed
+  configuration and the same database, took 37 min and ended ``SIGNOFF PASS lane: 29 passed``, with 103.4 mW at TT
+  (77.5 mW of it internal power, most of that the memory views' clock energy) and 0.34% and 0.32% of drop on VDD and
+  VSS against 0.6. Its figures are in ``runs/signoff.csv``.
 - Larger memory clock buffers load the memory tree's two root branches more: inner buffer inputs read up to
   152.9 ps at SS (L5: 125.7 ps), which sign-off does not judge. Repeaters there belong in the tree stage.
-- The top still reads run L5's views, and the project's own checks other than the scan shift were not run on L6.
+- The project's own checks other than the scan shift were not run on L6; the top reads L6's views from run T9 on.
 - The tree stage's new handling of branch registers and far leaf buffers ran in an earlier form on run L5's
   placement only (8 nets changed, balance converged in 11 rounds). The committed form has not been run.
 - The 2,702 hold cells of run L5 were not cut: ordering the chains after the tree removes about a fifth of them

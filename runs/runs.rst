@@ -177,7 +177,7 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - L6
      - lane
      - as L5; ECO stage on L5's routed database
-     - ECO, final stage, views, whole sign-off: SIGNOFF PASS
+     - ECO, final stage, views, whole sign-off: SIGNOFF PASS, again with the committed power setting (103.4 mW at TT over the workload's steady span, drop 0.34% on VDD and 0.32% on VSS)
      - 46 cells changed from L5
      - as L5
      - +33.0

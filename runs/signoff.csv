@@ -32,15 +32,15 @@ lane,bench_idle_end_ns,12801.8
 lane,bench_idle_start_ns,9801.8
 lane,bench_one_lane_end_ns,15895.8
 lane,bench_one_lane_start_ns,13065.8
-lane,cell_area_um2,3893.14
+lane,cell_area_um2,3897.34
 lane,core_area_um2,30410.5
 lane,die_area_um2,31171.7
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,-0.007505
+lane,hold_slack_ns,0.007965
 lane,period_ns,1
-lane,power_mw,85.6665
-lane,setup_slack_ns,0.030924
+lane,power_mw,103.401
+lane,setup_slack_ns,0.03304
 lane,synth_cells,25842
 lane,timed_endpoints,14446
-lane,wire_length_um,237900
+lane,wire_length_um,237875

@@ -45,7 +45,7 @@ Closed so far: the specification and review table, the reference model, the full
 
 Open:
 
-- The lane (run L5) misses sign-off on small items only: hold by 7.5 ps at FF on four input endpoints, ten pins 6 ps over the slew limit, six clock pins over 60 ps of slew at TT, and 12 M4 spacing markers next to grid memories. The ECO stage of run L6 clears all four, and the lane's whole sign-off on it gave SIGNOFF PASS (hold +8.0 ps at FF, setup +33.0 ps at SS, no router marker). That run took power over the whole workload at the default corner, before the committed steady-span setting, so the lane is not yet signed off with the committed configuration (`runs/lane_eco_6.rst`).
+- The lane (run L5) misses sign-off on small items only: hold by 7.5 ps at FF on four input endpoints, ten pins 6 ps over the slew limit, six clock pins over 60 ps of slew at TT, and 12 M4 spacing markers next to grid memories. The ECO stage of run L6 clears all four, and the lane's whole sign-off on it gave SIGNOFF PASS (hold +8.0 ps at FF, setup +33.0 ps at SS, no router marker). A second whole run with the committed configuration (power over the workload's steady span at TT) gave SIGNOFF PASS again, with 0.34% of drop (`runs/lane_eco_6.rst`).
 - The top (run T4) was routed on the tree builder's unrepaired tree and carries run L4's lane, so its slack, clocks, electrical, IR drop, DRC and LVS are open. Its own tree, balanced to the routed lane (run T6), brings the flat insertion to 593.2 ps with 94.8 ps of skew at placement, and repair then meets setup within 1 ps and hold. Global routing of runs T5 to T7 overflows in one column in the middle of the strip, before repair too, so the top is not routed on its own tree (runs/top_route_6.rst). The `rtl` check leaves 1,695 of the top's registers unmatched.
 - The top's grid: sign-off reads 19.08% of drop on VDD on run T4's grid. The grid is now sized from the currents of each strap and via (doc/plan.rst), and a solve with sign-off's own model gives 2.31% and 2.42% on the new meshes, against 1.8%. The rest comes from the memory views, which charge their clock energy whether enabled or not, and from the analysis drawing each lane pin's current at its middle. Sign-off has not run on the new grid, which needs a routed top.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
