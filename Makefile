@@ -315,7 +315,7 @@ activity-bad:
 # build/views with the level's name. Built files are linked rather than copied, because the top's stream and
 # parasitics take several hundred megabytes. The platform has one set of extraction rules, so each corner's
 # parasitics are the same extraction under the corner's name.
-.PHONY: views lane-views top-views gds-check-bad signoff lane-signoff top-signoff own-checks
+.PHONY: views lane-views top-views gds-check-bad lane-sdc-bad signoff lane-signoff top-signoff own-checks
 PYTHON_EXE ?= python3
 views = build/views
 view_corners = slow typical fast
@@ -346,9 +346,36 @@ $(views)/%_slow.spef $(views)/%_typical.spef $(views)/%_fast.spef: build/%/6_fin
 	mkdir -p $(@D)
 	for corner in $(view_corners); do ln -f $< $(views)/$*_$$corner.spef; done
 
-$(views)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# SDC VIEWS
+# Each mode's SDC is read on the level's final database and parasitics at SS and written out whole, so the port
+# delays name their reference register and the file needs neither sdc.tcl nor the top's query for the cfg_clk gate.
+# A fresh session must then read it with every query matched and time the level as the committed SDC did. The file
+# takes its name only when that check passes.
+view_logs = $(views)_logs
+sdc_view_scripts = flow/sdc_view.tcl scripts/sdc_view_check.tcl flow/libraries.tcl
+
+$(views)/lane_%.sdc: build/lane/6_final.odb build/lane/6_final.spef \
+  $(call stamps,constraints/lane_%.sdc $(sdc_view_scripts))
+	mkdir -p $(@D) $(view_logs)
+	$(stage_lane) MODE=$* SDC_FILE=$@.part $(OPENROAD) flow/sdc_view.tcl > $(view_logs)/lane_$*.log
+	$(stage_lane) SDC_FILE=$@.part SDC_LOG=$(view_logs)/lane_$*.log $(OPENROAD) scripts/sdc_view_check.tcl \
+	  > $(view_logs)/lane_$*_check.log || (grep '^FAIL' $(view_logs)/lane_$*_check.log; false)
+	mv $@.part $@
+
+$(views)/$(top)_%.sdc: build/$(top)/6_final.odb build/$(top)/6_final.spef build/lane/lane.lef build/lane/lane_slow.lib \
+  $(call stamps,constraints/$(top)_%.sdc $(sdc_view_scripts))
+	mkdir -p $(@D) $(view_logs)
+	$(stage_top) MODE=$* SDC_FILE=$@.part $(OPENROAD) flow/sdc_view.tcl > $(view_logs)/$(top)_$*.log
+	$(stage_top) SDC_FILE=$@.part SDC_LOG=$(view_logs)/$(top)_$*.log $(OPENROAD) scripts/sdc_view_check.tcl \
+	  > $(view_logs)/$(top)_$*_check.log || (grep '^FAIL' $(view_logs)/$(top)_$*_check.log; false)
+	mv $@.part $@
+
+# The check must fail on the lane's functional SDC with its clock removed, on the query that now matches nothing.
+lane-sdc-bad: $(views)/lane_func.sdc
+	tclsh tests/cases/sdc_view_no_clock.tcl $< $(view_logs)/lane_func_bad.sdc
+	! $(stage_lane) SDC_FILE=$(view_logs)/lane_func_bad.sdc SDC_LOG=$(view_logs)/lane_func.log $(OPENROAD) \
+	  scripts/sdc_view_check.tcl > $(view_logs)/lane_func_bad_check.log
+	grep -q "^FAIL constraint matches nothing: .* clock 'clk' not found" $(view_logs)/lane_func_bad_check.log
 
 # A lane cell in the stream must hold the lane's layout, not an empty outline, and the memories must be empty cells,
 # since the platform has no layout for them. The log takes its name only when the check passes.
@@ -377,8 +404,8 @@ top-signoff: top-views build/$(top)/bumps.toml | lane-signoff
 	signoff run signoff/$(top).toml --out build/signoff/$(top)
 
 own-checks: lane-check top-check lane-check-bad lane-place-check-bad lane-scan lane-scan-bad top-scan \
-  gds-check-bad flat-checks flat-checks-bad four-state four-state-bad four-state-final power-figures ir-lane ir-top \
-  power-bad ir-bad activity-bad
+  gds-check-bad lane-sdc-bad flat-checks flat-checks-bad four-state four-state-bad four-state-final power-figures \
+  ir-lane ir-top power-bad ir-bad activity-bad
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the lane's flow; both must pass.

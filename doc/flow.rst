@@ -390,7 +390,7 @@ The views state the clock latency on the ``clk`` pin as ``min_clock_tree_path`` 
 
 The memories' typical-only views stand for every corner, so each Liberty view is an estimate, and the top's rests on the lane's views as well. The views cover functional mode only.
 
-``make views`` gathers the hand-off under ``build/views/``, named after the level: the LEF, the Liberty at each corner, the final netlist, the parasitics at each corner, the GDS and the SDC of each mode. Built files are hard links into the level's folder, and the SDCs are copies of ``constraints/``. The platform has one set of extraction rules, so ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and ``LEVEL_fast.spef`` are the same extraction under three names, and only the cell libraries change from corner to corner.
+``make views`` gathers the hand-off under ``build/views/``, named after the level: the LEF, the Liberty at each corner, the final netlist, the parasitics at each corner, the GDS and the SDC of each mode. Built files are hard links into the level's folder. The SDCs are the committed ones read on the final database at SS and written out whole by ``flow/sdc_view.tcl``, and ``scripts/sdc_view_check.tcl`` reads each back in a fresh session before it takes its name (``make lane-sdc-bad`` must fail on a view without its clock). The platform has one set of extraction rules, so ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and ``LEVEL_fast.spef`` are the same extraction under three names, and only the cell libraries change from corner to corner.
 
 Checks
 ------

@@ -192,8 +192,12 @@ Hand-off views
      - one extraction with the platform's only rule set (``rcx_patterns.rules``), so the three files of a level are the same
    * - constraints
      - ``edge_validator_func.sdc``, ``_shift.sdc``, and the same for ``lane``
-     - all three
-     - the committed SDCs, in ps and fF. They source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, and the top's finds the ``cfg_clk`` gate by query.
+     - SS for the reference registers, any for reading
+     - the committed SDC of the mode, read on the final database and parasitics at SS with propagated clocks and written out by ``write_sdc`` in ps and fF (see below)
+
+The committed SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, and the top's finds the ``cfg_clk`` gate by query, so they do not stand alone. The SDC views are therefore resolved on each level's final database (``flow/sdc_view.tcl``). Every constraint is written out by name, ``cfg_clk`` is defined on the gate's ``GCLK`` pin, and each port delay keeps its committed value with ``-reference_pin`` on the register whose clock arrival was nearest the mean. No view sources a file. A second session must read each view with every query matched and get the same ``check_setup`` report and the same worst setup and hold slack as the committed SDC, overall, from the inputs and to the outputs. Otherwise the view is not written.
+
+We choose the reference registers at SS, the sign-off corner for setup. The corner picks only the register, because the delays count from that register's propagated arrival, which the chip's tool computes at its own corner. At FF the sign-off command picks its own register nearest the FF mean. In functional mode the SS choice arrives earlier than that mean at FF by 7.1 ps in the lane (run L6) and by 5.3 ps on ``clk`` and 0.5 ps on ``cfg_clk`` at the top (run T4). Shift mode was not measured. At FF the views therefore give the input hold checks and the output setup checks that much less slack than sign-off, and the other two checks that much more.
 
 The Liberty views cover functional mode only. Ports held by case analysis (``scan_en``, ``test_mode``), the reserved bits of ``s_edge_tdata`` and the two low address bits of AXI4-Lite, which no logic reads, and the constant response bits ``s_axil_bresp`` and ``s_axil_rresp`` have no arcs. The lane's views also serve the top's own flow, which places the lanes as blocks.
 
