@@ -173,7 +173,7 @@ All lane pins are on the north edge on M5, in seven groups from west to east. Ea
 
 ``flow/lane/pins.tcl`` spreads each group evenly over its span in name order, so the bits of a bus run west to east, and puts each pin on the nearest M5 track as a 0.024 by 0.084 um shape at the die edge. The frame broadcast is the densest group, with a pin every 0.18 um (about four tracks). The script fails when a group has less than two track pitches a pin or a port is in no group. We don't use ``place_pins`` for the lane, since it packed each group at its least pin distance against one end of its span. In run L4 the frame pins took 20 um of their 47 um span, and the port and hold buffers under them were too dense to route.
 
-The top die is 693.036 by 263.52 um. The lanes stand in a row at y = 4.32 um with origins 173.232 um apart (11.988 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is 52.8 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The sine table is at the middle with its pins facing west, toward the kinematics engine. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port. The two 256x32 memories are told apart by name: the result buffer is the one inside the result path. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the two root clock gates stand at the head of the lanes' trunk. The AXI4-Lite pins are placed one by one, evenly over the 144 um east of the clock pin on M5 tracks, and test is just west of it. ``place_pins`` had packed them into 10 um beside the clock, and that column overflowed in global routing (runs T5 to T8).
+The top die is 693.036 by 263.52 um. The lanes stand in a row at y = 4.32 um with origins 173.232 um apart (11.988 um channels), so the lanes' pins fall on the top's M5 tracks. The strip above them starts 12 um higher and is 52.8 um tall. The edge queue stands 36 um in from the west edge with its pins facing west, toward the edge port's registers. The result buffer stands 36 um in from the east edge with its pins facing east, toward the result port, and the sine table stands just west of it with its pins facing west, toward the kinematics engine. A memory's obstruction covers M1 to M4 over 42 um of the strip's 52.8 um, so with the table at the middle (runs T5 to T8) only M6 was left there for the strip's east-west wires, and that column overflowed in global routing. At the east end the same placement routed with no overflow (run T9). The two 256x32 memories are told apart by name: the result buffer is the one inside the result path. Edge and grid ports are on the west edge and the result port on the east edge, both within the strip's height. AXI4-Lite, the clock, the resets, ``cfg_phase`` and test are on the north edge, with the clock at the middle, where the two root clock gates stand at the head of the lanes' trunk. The AXI4-Lite pins are placed one by one, evenly over the 144 um east of the clock pin on M5 tracks. ``place_pins`` had packed them into 10 um beside the clock, in the same crowded column. The scan ports of each lane's chains stand straight above that lane's own scan pins, and ``scan_en``, ``test_mode`` and the top's own four chains are just west of the clock.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,11 +284,14 @@ Top
 - The block gate drives an H-tree of three ``BUFx16f`` in the channel between the lanes and the strip, 6 um above the lane clock pins. One stands at the centre of the four lane pins and one above the midpoint of each pair, so every lane pin is the same distance from the gate. The block gate also drives one ``BUFx16f`` that feeds the top's own core branches, so the lanes see a light gate. The script fails unless the block gate drives exactly four lane clock pins.
 - The top's sinks are grouped by domain (the block gate, the ``cfg_clk`` gate or the ungated root), by kind (registers or unit gates) and by third of the die's width. Each group gets a branch: a chain of ``BUFx4`` from the clock pin toward a ``BUFx16f`` feed buffer at the group's centre, and a tree that the builder makes from that buffer. The chain's buffers are spread along the line from the pin to the feed, at least 3 um apart, so that they also repeat that wire. Stacked beside the pin in run T5, the chains put about 150 buffers into the middle of the strip, where global routing overflowed. Gates and registers are on separate branches, since a gate and its own tree come later than a register on the same branch. Each memory has a branch of its own, named after its third, so the three memories must stay in different thirds.
 - The ``cfg_clk`` gate hangs directly on one ``BUFx16f`` on the clock pin's net, with the ungated branches and the enable registers, and its domain's delay is in the chains of its own branches. A generated clock takes the slow corner's latency up to its gate at every corner of a session that loads several, so with a chain ahead of the gate (run T5) the repair after the tree saw the configuration registers 200 ps late at FF and chased hold misses that no single corner has.
+- Before the groups are formed, each unit gate below the block gate or the ``cfg_clk`` gate moves to the centre of the sinks that it clocks, because its own tree is larger than the wire from its feed. Placement had put the kinematics engine's largest gate at the west end of its registers, which spread over 340 um once the sine table stood at the east end, and the far ones arrived at 609 ps (run T9). The gates on the ungated root stay beside their enable logic.
 - The builder runs on every feed buffer's net and every unit gate's net, without its latency balancing. That balancing took the top's registers to the lanes through the builder's own trunk, and it found no arrival at the registers behind the ``cfg_clk`` gate (``CTS-0179``) and delayed them by 400 ps. The unit gates are held in place while it runs, since its copies of a gate were left with an open clock input.
 
 The chains are then sized. For each pass the SDC is read again, the derates are lifted as in the flat insertion check and the clocks propagate. The target is the mean arrival at the lane clock pins plus the lane's internal latency. Each pass lengthens or shortens every chain by the number of stages, rounded, between its group's mean arrival at SS and the target. Every branch has the target as its goal, the ``cfg_clk`` branches and the enable registers' branch included.
 
 A stage's delay is measured on the chain itself, or taken from the last change of the chain when that moved it by more than 5 ps a stage. The passes stop when none changes a chain, after five at most. Each unit gate whose registers arrive earlier than those of the latest gate on its branch then gets ``BUFx4`` stages ahead of its clock pin, and the chains are sized again. The stage ends with a listing of every group's arrivals at SS in 50 ps bins.
+
+At the top the scan chains are then ordered again along the built tree (``flow/scan_reorder.tcl``). They were stitched by location before the tree existed, so neighbouring flops often hang on different gates, and half of the hold cells of run T6 fed an SI pin. Each chain keeps its ends, its one change of domain, the first stages of the synchronizers and the flops whose QN starts a failing setup path. The flops between are cut, in their stitched order, into runs no wider than the builder's cluster diameter, and within a run they follow the tree depth first, the latest branch first, so a shift path stays on one leaf net or goes to an earlier branch. The script rewrites ``scan_chains.txt``. Run T9's repair left 5,279 hold cells, against 6,760 on run T6.
 
 Note that neither level's script fails when its balance or its chains have not converged within the set number of rounds or passes. The final listing (``balance round`` lines in the lane, ``arrivals`` lines at the top) in ``5_1_tree.log`` must be read.
 
@@ -354,7 +357,7 @@ M1 carries the cells' pins and rails, and M8 and M9 carry power only. ``flow/glo
      - 0.1
      - 0.1
 
-Global routing runs ``pin_access`` and then ``global_route`` with 50 congestion iterations and a congestion report (``6_1_congestion.rpt``), and reports timing on the global routes' parasitics. It repairs nothing: on the lane a second global route after repair, incremental or whole, had not finished after half an hour, so the tree stage's repair is the last before routing. ``repair_antennas`` and ``check_antennas`` run last. The ASAP7 technology file has no antenna rules, so both find nothing as the kit stands.
+Global routing runs ``pin_access`` and then ``global_route`` with 50 congestion iterations and a congestion report (``6_1_congestion.rpt``), and reports timing on the global routes' parasitics. The lane repairs nothing there: a second global route after repair, incremental or whole, had not finished after half an hour, so the tree stage's repair is its last before routing. The top names ``repair_after_global_route`` in its settings. It repairs setup and hold again on the global routes' parasitics, with ``scan_en`` freed as after the tree, and routes the changed nets incrementally. Its wires to the lanes and its wide selects came out up to 117 ps longer on global routes than placement had estimated (run T9), and its whole global route takes two minutes. ``repair_antennas`` and ``check_antennas`` run last. The ASAP7 technology file has no antenna rules, so both find nothing as the kit stands.
 
 ``flow/detail_route.tcl`` runs ``detailed_route`` on the guides for ``route_iterations`` passes (6 in the lane, 4 at the top) and writes the violations that remain to ``6_2_route_drc.rpt``. The lane's later passes removed few markers each, so the count left is for the sign-off routing check to report.
 

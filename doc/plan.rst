@@ -168,7 +168,7 @@ All lane pins are on the north edge. The grid macros stand in four columns of fo
 Top
 ~~~
 
-The four lanes stand in one row with 12 um channels between them (lane pitch 173.2 um, so the lanes' pins fall on the top's M5 tracks), under a strip 52.8 um tall along the north edge for the top's logic and its three macros. The strip must hold the 46.8 um queue macro and the 42 um table and buffer macros with their pin edges vertical. The die is 693.0 by 263.5 um. The edge and grid ports sit at the west end of the strip's edge, the result port at its east end, and AXI4-Lite, clock and test on the north edge. The queue and grid loader are at the west end, the scheduler and kinematics engine in the middle, so the broadcast reaches each lane within about 350 um, and the result path and buffer at the east end. The top routes on M1 to M7, with M7 crossing the lanes.
+The four lanes stand in one row with 12 um channels between them (lane pitch 173.2 um, so the lanes' pins fall on the top's M5 tracks), under a strip 52.8 um tall along the north edge for the top's logic and its three macros. The strip must hold the 46.8 um queue macro and the 42 um table and buffer macros with their pin edges vertical. The die is 693.0 by 263.5 um. The edge and grid ports sit at the west end of the strip's edge, the result port at its east end, and AXI4-Lite, clock and test on the north edge. The queue and grid loader are at the west end, the scheduler and kinematics engine in the middle, so the broadcast reaches each lane within about 350 um, and the result path and buffer at the east end. The sine table stands at the east end too, beside the result buffer, and not beside the engine. A memory covers M1 to M4 over 42 um of the strip's height, so in the middle, where the strip's east-west wires are most numerous, it left them only M6, and global routing overflowed there (runs T5 to T8). Moved to the east end on the same placement, it left no overflow, at the cost of the table's own address and data wires running east from the engine. The top routes on M1 to M7, with M7 crossing the lanes.
 
 Power
 ~~~~~

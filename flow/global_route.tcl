@@ -20,11 +20,41 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_congestion.rpt -verbose
 
 # TIMING ON GLOBAL ROUTES
-# No repair here: a second global route after repair, whole or incremental, did not converge on the lane within
-# half an hour, so the clock tree stage's repair, with its hold margin, is the last before routing.
+# The lane does not repair here: a second global route after repair, whole or incremental, did not converge on it
+# within half an hour, so the clock tree stage's repair, with its hold margin, is its last before routing.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A level that names repair_after_global_route repairs again on the global routes, as after the tree, and routes
+# the changed nets incrementally. The top's wires to the lanes and its wide selects came out up to 117 ps longer on
+# global routes than placement had estimated (run T9), and its whole global route takes two minutes.
+if {[info exists repair_after_global_route] && [llength $repair_after_global_route]} {
+  set test_controls [get_ports scan_en]
+  unset_case_analysis $test_controls
+  set_false_path -from [get_ports scan_en] -to [get_pins -hierarchical */SE -filter "direction == input"]
+  global_route -start_incremental
+  if {"setup" in $repair_after_global_route} {
+    repair_timing -setup -skip_gate_cloning -repair_tns 100
+  }
+  if {"hold" in $repair_after_global_route} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  set_case_analysis 0 $test_controls
+
+  # The incremental route leaves the changed nets' overflow in place (run T10), so the whole design is routed again,
+  # which takes the top two minutes.
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 -group_path_count 3
+}
 
 # ANTENNAS
 # The ASAP7 technology file gives no antenna rules, so this finds nothing unless the rules change.

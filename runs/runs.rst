@@ -186,3 +186,27 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 router markers
      - ``lane_eco_6.rst``
+   * - T9
+     - top
+     - synthesis with ``-nofsm``; L6's lane; sine table at the east end, lane scan ports above the lanes, chains ordered on the tree
+     - clock tree, repair, global route with no overflow; not routed
+     - 52,508 at synthesis, run T2 (59,730 core cells after repair)
+     - 135,310 with the lanes after repair, 75%
+     - +0.9 placed; -85.2 after repair (one clock gate enable); -116.9 on global routes
+     - 0.0 placed; -100.7 after repair; -24,164.6 on global routes
+     - +13.6 after hold repair (5,279 hold cells); -29.7 on global routes
+     - 0 after three extra iterations (T6 to T8 overflowed)
+     - not run
+     - ``top_route_9.rst``
+   * - T10
+     - top
+     - as T9; unit gates moved to their sinks before the tree; setup and hold repaired again on global routes
+     - global route with no overflow; detailed route
+     - as T9 (5,479 hold cells after the tree's repair)
+     - 135,316 with the lanes after repair, 75%
+     - -66.8 after repair; -99.8 on global routes after the second repair
+     - -271.9 after repair; -2,220.8 on global routes after the second repair
+     - +14.6 after hold repair; -19.6 on global routes after the second repair
+     - 0
+     - see the record
+     - ``top_route_9.rst``

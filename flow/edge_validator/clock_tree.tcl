@@ -233,6 +233,24 @@ add_buffer clock_trunk_east $clock_trunk_buffer $east_x $trunk_y $trunk_east
 add_buffer clock_trunk_middle $clock_trunk_buffer $trunk_x $trunk_y \
   [list [input_of [$block findInst clock_trunk_west]] [input_of [$block findInst clock_trunk_east]]]
 
+# GATE PLACES
+# A unit gate below the block or configuration gate stands at the centre of the sinks that it clocks, since its own
+# tree is larger than the wire from its feed. Placement put the kinematics engine's largest gate at the west end of
+# its registers, which spread over 340 um once the sine table stood at the east end, and the far ones arrived 609 ps
+# after the clock pin. The gates on the free-running root stay beside their enable logic, which comes from the
+# ports: moved as well, two of them landed their registers 82 ps late, since their branch had no chain to shorten.
+foreach iterm [concat $core_gates $cfg_gates] {
+  set gate [$iterm getInst]
+  set sinks [lmap load [[output_net $gate] getITerms] {
+    if {![$load isInputSignal]} continue
+    set load
+  }]
+  if {[llength $sinks]} {
+    lassign [centre $sinks] x y
+    $gate setLocation [microns $x] [microns $y]
+  }
+}
+
 # BRANCHES
 # Each group of sinks in each third of the strip hangs on a branch of its own: a chain of buffers beside its gate or
 # the clock pin, a wire to a feed buffer at the group's centre, and a tree that the builder makes from there. A chain
@@ -503,3 +521,12 @@ foreach name [dict keys $branches] {
 }
 set own [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]
 puts "buffers of the trunk, chains, feeds and gate padding: [llength $own]"
+
+# SCAN ORDER ON THE TREE
+# The chains were stitched by location before the tree existed, so neighbours often hang on different gates. They
+# are ordered again along the tree, which took the hold cells after repair from 6,759 to 5,643 on run T6's tree.
+# This rewrites scan_chains.txt.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+source flow/scan_reorder.tcl

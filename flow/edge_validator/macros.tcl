@@ -50,9 +50,11 @@ foreach name $lanes {
 lassign [master_size lane] lane_width lane_height
 
 # STRIP MEMORIES
-# Pin edges are vertical and face the logic that uses them: the edge queue faces the port band at the west end,
-# the sine table faces the kinematics engine west of it in the middle, and the result buffer faces the result
-# port band at the east end.
+# Pin edges are vertical and face the logic that uses them: the edge queue faces the port band at the west end, and
+# the result buffer faces the result port band at the east end, with the sine table beside it facing the kinematics
+# engine. A memory covers M1 to M4 over 42 of the strip's 52 um, so where it stands only M6 is left for the strip's
+# east-west wires. In the middle (runs T5 to T8) that column overflowed in global routing, and the same placement
+# routed with no overflow once the table stood at the east end.
 set strip_south [expr {$lane_south + $lane_height + $strip_gap}]
 set strip_middle [expr {($strip_south + $core_north) / 2}]
 
@@ -75,5 +77,6 @@ place_fixed [lindex $queue 0] R0 [snap [expr {$core_west + $port_band}] 0.054 do
 
 lassign [master_size fakeram7_256x32] table_width table_height
 set table_south [snap [expr {$strip_middle - $table_height / 2}] 0.048 down]
-place_fixed $sine R0 [snap [expr {($core_west + $core_east) / 2}] 0.054 down] $table_south
-place_fixed $buffer MY [snap [expr {$core_east - $port_band - $table_width}] 0.054 down] $table_south
+set buffer_west [snap [expr {$core_east - $port_band - $table_width}] 0.054 down]
+place_fixed $buffer MY $buffer_west $table_south
+place_fixed $sine R0 [snap [expr {$buffer_west - 2 * $macro_halo - $table_width}] 0.054 down] $table_south

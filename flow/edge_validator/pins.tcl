@@ -15,12 +15,17 @@ set_io_pin_constraint -region left:$strip_south-$strip_north -pin_names [port_na
 set_io_pin_constraint -region right:$strip_south-$strip_north -pin_names [port_names m_result_*]
 
 # NORTH
-# The clock enters at the middle, where the clock gates head the trunk to the lanes, with test just west of it.
+# The clock enters at the middle, where the clock gates head the trunk to the lanes, with the top's own test pins
+# just west of it.
 # The AXI4-Lite pins are spread evenly east of the clock, over the configuration registers. Packed by place_pins
 # into 10 um beside the clock, they and the sine table crowded the middle of the strip, where global routing
 # overflowed (runs T5 to T7).
 set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names {clk rst_n cfg_rst_n cfg_phase}
-set_io_pin_constraint -region top:[expr {$middle - 40}]-[expr {$middle - 6}] -pin_names [port_names {scan_* test_mode}]
+set own_test_pins {scan_en test_mode}
+foreach chain {16 17 18 19} {
+  lappend own_test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region top:[expr {$middle - 40}]-[expr {$middle - 6}] -pin_names $own_test_pins
 
 set tracks [$block findTrackGrid [[$block getTech] findLayer $pin_layer]]
 lassign [$tracks getGridPatternX 0] track_origin track_count track_step
@@ -29,6 +34,24 @@ set track_pitch [expr {$track_step / double($dbu)}]
 set die_north [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set pin_width 0.024
 set pin_length 0.084
+
+# A lane's chains end on the north edge straight above the lane's own scan pins. Placed beside the clock, the chain
+# from lane 3 crossed half the strip and gave run T8's worst placed path (scan_out[13]).
+foreach lane [lsort -dictionary [lmap inst [get_cells u_lane*] {get_full_name $inst}]] {
+  set index [string range $lane end end]
+  set inst [$block findInst $lane]
+  foreach direction {scan_in scan_out} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set box [[$inst findITerm "$direction\[$chain\]"] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set track [expr {round(($x - $track_offset) / $track_pitch)}]
+      place_pin -pin_name "$direction\[[expr {4 * $index + $chain}]\]" -layer $pin_layer \
+        -location [list [expr {$track_offset + $track * $track_pitch}] [expr {$die_north - $pin_length / 2}]] \
+        -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    }
+  }
+}
+
 set names [port_names s_axil_*]
 set west [expr {$middle + 6}]
 set step [expr {($axil_span - 6) / double([llength $names])}]

@@ -70,3 +70,4 @@ set min_routing_layer M2
 set max_routing_layer M7
 set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_iterations 4
+set repair_after_global_route {setup hold}

@@ -1,0 +1,208 @@
+Runs T9 and T10: the sine table moved out of the middle
+=======================================================
+
+Both runs start from the synthesis with ``-nofsm`` (the netlist that passes the rtl check), read run L6's lane views
+(internal latency 291.4 ps in the slow view) and use the committed grid of ``runs/top_power_grid.rst``. T9 changes
+the floorplan and the scan ports and orders the chains on the tree. T10 repeats T9's placement and moves the unit
+clock gates to their sinks before the tree. Every figure before detailed routing rests on placement or global-route
+parasitics and on the typical-only memory views, so all are estimates.
+
+Probe: the sine table in the middle of the strip
+------------------------------------------------
+
+The overflow of runs T5 to T8 sat in one column, x = 325 to 375 um, over M2, M4 and M6, the strip's horizontal
+layers. The sine table stood there, at x = 346.5 um. Its view covers M1 to M4 over 42 um of the strip's 52.8 um, so
+across its 8.4 um only M6 and about 10 um of M2 and M4 are left for every east-west wire of the strip, and the middle
+is where those wires are most numerous (frame broadcast, grid beats, configuration copies and results all cross it).
+The lanes' power grid and the tree buffers play no part in it.
+
+Two probes read run T8's placement (``4_place.odb``, before the tree) and ran the flow's global route with three
+congestion iterations and ``-allow_congestion`` at four threads. The second first moved the sine table to the east
+end, beside the result buffer, and legalized the cells that it covered, with the kinematics engine left in the
+middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - table in the middle
+     - table at the east end
+   * - M2 overflow
+     - 8
+     - 0
+   * - M3 overflow
+     - 5
+     - 0
+   * - M4 overflow
+     - 42
+     - 0
+   * - M5 overflow
+     - 2
+     - 0
+   * - M6 overflow
+     - 6
+     - 0
+   * - Total
+     - 63
+     - 0
+   * - Wirelength
+     - 796,136 um
+     - 809,703 um
+
+Every overflowing edge of the first probe lies at x = 350.6 to 354.5 um, against the table's east side. The table now
+stands at the east end of the strip, beside the result buffer, with its pin edge facing west toward the kinematics
+engine (``flow/edge_validator/macros.tcl``).
+
+Scan ports above the lanes
+--------------------------
+
+Run T8's worst placed path ran from lane 3's scan output through 350 um of wire to the test pins beside the clock
+(-46.4 ps at ``scan_out[13]``). Each lane's scan ports now stand on the north edge straight above the lane's own scan
+pins, and only ``scan_en``, ``test_mode`` and the top's own four chains stay beside the clock. T9 placed with +0.9 ps
+of setup slack and no negative slack.
+
+Chains ordered on the tree
+--------------------------
+
+The trial of ``runs/scan_order_trial.rst`` is now part of the top's tree stage (``flow/scan_reorder.tcl``, called at
+the end of ``flow/edge_validator/clock_tree.tcl``). On T9 it moved 4,184 SI pins, kept 164 flops in place, and took
+the shift paths to a later clock from 240 to 385 per chain down to 54 to 122::
+
+    scan order: chain 16, 1563 flops, 6407 to 6788 um between flops, 332 to 122 shift paths to a later clock
+    scan order: 164 flops kept in place, 4184 SI pins moved, 0 buffers removed
+
+The repair after the tree then left 5,279 hold cells in T9 and 5,479 in T10, against 6,760 in run T6.
+
+Clock gates at their sinks
+--------------------------
+
+T9's tree put the latest top sinks at 609.1 ps, and the flat skew at 115.7 ps (limits 595 and 100). They were the
+kinematics engine's table address registers, which had followed the sine table to the east end. Their gate stood at
+x = 323 um, where placement had left it near its feed, and its registers spread from 291 to 635 um, so the builder's
+tree under the gate ran 323 to 448 to 393 to 483 um before it reached them::
+
+    up _92609_/GCLK ICGx2_ASAP7_75t_L at 323.082 210.87 arr 379.655334
+    up clkbuf_0__47827_/Y BUFx16f_ASAP7_75t_L at 447.984 218.97 arr 460.449829
+    up wire14975/Y BUFx10_ASAP7_75t_L at 483.624 220.05 arr 583.722229
+    late 609.139099 {u_kinematics_engine.table_word[3]$_DFF_P_/CLK}
+
+In T10 every unit gate below the block gate or the ``cfg_clk`` gate moves to the centre of its sinks before the
+branches are formed. A first try that moved the gates on the ungated root as well put the 64 registers of two of
+them at 620.2 ps, 82 ps late with no chain left to shorten, so those gates stay beside their enable logic.
+
+.. list-table:: Flat insertion at SS on the tree stage, placement parasitics, run L6's routed lane
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T9
+     - T10
+   * - ``clk`` insertion (limit 595)
+     - 593.2 ps
+     - 609.1 ps
+     - 591.9 ps
+   * - ``clk`` skew (limit 100)
+     - 94.8 ps
+     - 115.7 ps
+     - 98.5 ps
+   * - ``cfg_clk`` insertion (limit 715)
+     - 549.9 ps
+     - 556.1 ps
+     - 564.2 ps
+   * - Latest sink
+     - ``u_sample_scheduler.edge_tag[2]``
+     - ``u_kinematics_engine.table_word[3]``
+     - ``u_kinematics_engine.table_word[3]``
+
+The earliest sink is a lane's grid memory (493.5 ps), so the top's registers have about 100 ps above it, and T10
+uses all but 1.6 ps of it.
+
+Repair after the tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9
+     - T10
+   * - Setup after repair
+     - -85.2 ps (TNS -100.7 ps)
+     - -66.8 ps (TNS -271.9 ps)
+   * - Hold after repair (margin 15 ps)
+     - +13.6 ps
+     - +14.6 ps
+   * - Hold insertions (``RSZ-0032``)
+     - 4,186
+     - 2,521
+   * - Hold cells in the database
+     - 5,279
+     - 5,479
+   * - Stage time at eight threads
+     - 10 min
+     - 11 min
+
+In both runs only one endpoint is left: the clock gating check of the grid loader's gate, whose enable is the
+``s_grid_tvalid`` port itself. That gate sits on the ungated root and reaches its 144 registers through 230 ps of
+its own tree, so its clock arrives about 300 ps before the registers' mean, which is where the port's 550 ps
+budget counts from::
+
+     -30.0    clock uncertainty; gate clock at 253.9 ps, registers' mean near 582 ps (derated)
+     550.0 1132.3 ^ input external delay
+      23.4 1161.4 ^ input442/Y (BUFx12f_ASAP7_75t_L)
+      47.9 1209.2 ^ rebuffer15011/Y (BUFx12f_ASAP7_75t_L)
+      24.8 1234.1 ^ u_grid_loader.u_beat_gate.u_cell/ENA (ICGx4_ASAP7_75t_L)
+     -66.8    slack (VIOLATED)
+
+The requirement's 550 ps leaves about 35 ps for the pin's buffer and 170 um of wire to the gate, so no placement
+of this structure meets it. The edge port's gate has the same structure with 400 ps and meets it. The cause is in
+the RTL: a port drives a clock gate's enable, where the plan wants every port to meet a register. It is listed in
+``signoff/pending``, and the RTL stays as frozen until the fix is reviewed.
+
+Global routing and the second repair
+------------------------------------
+
+T9's global route ended with no overflow after three extra iterations and took 1 min 43 s, against 50 iterations
+with overflow left in T5 to T8. On its parasitics setup fell to -116.9 ps with 898 failing endpoints (TNS
+-24,164.6 ps). The largest groups were wide selects and broadcasts that placement had estimated as shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start to end
+     - Endpoints
+   * - ``u_result_collector.update_edge`` to ``entry_clearance``
+     - 182
+   * - ``u_kinematics_engine.cs_first`` to ``q1_column0`` and ``q1_column1``
+     - 160
+   * - ``u_kinematics_engine`` offset rows to ``q3_origin``
+     - 68 and more
+   * - ``drop_valid`` to the configuration copies ``link_offset_*``, ``link_spheres``
+     - 164
+   * - ``frame_data`` to ``lane_frame_data`` (the broadcast registers above the lanes)
+     - 42
+
+T10 repairs setup and hold again on the global routes' parasitics (``repair_after_global_route`` in the top's
+settings). The setup repair took 874 failing endpoints to the one clock gate enable above (-94.2 ps) in 25 min,
+and the hold repair inserted 671 buffers. The incremental route that follows left overflow on the changed nets
+(``GRT-0116``, and the first try stopped there without a database), so the top is now routed again whole after
+the repair. On that route setup reads -99.8 ps with TNS -2,220.8 ps, and hold -19.6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On global routes
+     - T9
+     - T10
+   * - Overflow
+     - 0
+     - 0
+   * - Wirelength
+     - 801,516 um
+     - 806,720 um
+   * - Setup
+     - -116.9 ps (TNS -24,164.6 ps)
+     - -99.8 ps (TNS -2,220.8 ps)
+   * - Hold
+     - -29.7 ps
+     - -19.6 ps
