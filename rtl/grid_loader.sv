@@ -59,18 +59,20 @@ module grid_loader (
     end
   end
 
+  // The beat registers clock on every cycle that the port is open and hold
+  // junk after a cycle without a beat, which beat_valid never passes on. The
+  // gate's enable must not come from the port: the gate is clocked well ahead
+  // of the registers, and the port's budget counts from the registers.
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (s_grid_tvalid),
+    .enable      (grid_mode),
     .test_enable (scan_en),
     .gated_clock (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    if (grid_mode) begin
-      grid_write_data <= s_grid_tdata;
-      beat_last       <= s_grid_tlast;
-    end
+    grid_write_data <= s_grid_tdata;
+    beat_last       <= s_grid_tlast;
   end
 
   // PORT OWNERSHIP

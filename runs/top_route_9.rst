@@ -156,8 +156,12 @@ budget counts from::
 
 The requirement's 550 ps leaves about 35 ps for the pin's buffer and 170 um of wire to the gate, so no placement
 of this structure meets it. The edge port's gate has the same structure with 400 ps and meets it. The cause is in
-the RTL: a port drives a clock gate's enable, where the plan wants every port to meet a register. It is listed in
-``signoff/pending``, and the RTL stays as frozen until the fix is reviewed.
+the RTL: a port drives a clock gate's enable, where the plan wants every port to meet a register. The RTL now
+enables the gate from ``grid_mode`` (the port is open), which comes from registers, and the beat registers load on
+every open cycle. A cycle without a beat leaves junk in them that ``beat_valid`` never passes on, since the lanes
+take the data only in the cycle of ``grid_write_valid``. The testbench passes (14 of 14, ``grid_reload`` included),
+as do coverage and the mutants (27 of 30 and 18 of 20, the same survivors). T10 was placed from the netlist before
+that change, so its layout keeps the miss; the next top run takes the new RTL.
 
 Global routing and the second repair
 ------------------------------------
