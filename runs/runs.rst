@@ -201,12 +201,12 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T10
      - top
      - as T9; unit gates moved to their sinks before the tree; setup and hold repaired again on global routes
-     - global route with no overflow; detailed route
+     - detailed route (1 h 50 min at 15 threads), final stage, GDS; sign-off in parts
      - as T9 (5,479 hold cells after the tree's repair)
      - 135,316 with the lanes after repair, 75%
-     - -66.8 after repair; -99.8 on global routes after the second repair
-     - -271.9 after repair; -2,220.8 on global routes after the second repair
-     - +14.6 after hold repair; -19.6 on global routes after the second repair
+     - -66.8 after repair; -99.8 on global routes after the second repair; -171.3 final
+     - -271.9 after repair; -2,220.8 on global routes after the second repair; -4,461.9 final
+     - +14.6 after hold repair; -19.6 on global routes; -59.9 at SS and -57.4 at FF in flat timing
      - 0
-     - see the record
+     - 1 router marker (M2 short)
      - ``top_route_9.rst``

@@ -210,3 +210,59 @@ the repair. On that route setup reads -99.8 ps with TNS -2,220.8 ps, and hold -1
    * - Hold
      - -29.7 ps
      - -19.6 ps
+
+Detailed routing and the final stage of T10
+-------------------------------------------
+
+T10's detailed route took 1 h 50 min at 15 threads and left one M2 short (``net13833`` to ``_41726_`` at x = 482.2,
+y = 240.7 um). Its passes went as T4's did, with the first two taking most of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - 0
+     - 29 min 35 s
+     - 19,125 (6,360 M2 end-of-line keep-out, 2,907 M2 to check again, 1,221 M2 shorts)
+   * - 1
+     - 40 min 5 s
+     - 3,077
+   * - 2
+     - 23 min 57 s
+     - 2,351
+   * - 3
+     - 12 min 50 s
+     - 101
+   * - 4
+     - 3 min 29 s
+     - 1
+
+Fifteen threads did not make the first pass faster than T4's nine (29.6 against 28.1 min), so the router's time
+here is not bought with threads.
+
+The final stage's report, on the extracted parasitics at SS, reads -171.3 ps of setup (TNS -4,461.9 ps) and -59.9 ps
+of hold. The worst setup paths run from the kinematics engine's ``frame_data`` registers to the broadcast registers
+above lane 0, through five ``BUFx2_ASAP7_75t_R`` that placement's repair left on some 500 um of wire, each with
+170 to 260 ps of slew. The worst hold path is a shift path from a register under a west unit gate (clock at
+428.7 ps) to one on the middle register branch (558.1 ps).
+
+The flat insertion on the final netlists and parasitics of T10 and run L6 misses on ``clk``::
+
+    clk      edge_validator     5647    427.4 ps    562.1 ps
+    clk      u_lane0            2756    519.3 ps    581.4 ps
+    clk      u_lane1            2756    512.4 ps    574.6 ps
+    clk      u_lane2            2756    538.9 ps    601.0 ps
+    clk      u_lane3            2756    546.4 ps    608.5 ps
+    clk latest at u_lane3/u_sphere_transform.g_sphere[0].centre[20]$_DFF_P_/CLK, earliest at u_kinematics_engine.u_sine_table.u_macro/clk
+    clock insertion SS: clk insertion 608.5 ps (limit 595.0) skew 181.1 ps, cfg_clk insertion 550.1 ps (limit 715.0) skew 30.2 ps (skew limit 100.0 ps): FAIL
+
+Two things moved from the tree stage to the routed top. The lanes' clock pins, which the tree stage put within
+2 ps of each other, now differ by about 34 ps (lanes 2 and 3 later), so the trunk routed unevenly. The sine table's
+clock pin arrives at 427.4 ps, where the tree stage had the east memory branch at 544.6 ps. Neither has been traced
+yet. Flat timing in functional mode gives setup -171.3 ps at SS and hold -59.9, -38.8 and -57.4 ps at SS, TT and FF
+(TNS -16,340.5 ps at FF), so hold at the fast corner has many endpoints to fix as well.
+
+The scan shift simulation passes on the top's four chains of T10's final netlist (1,563 flops each, 1,663 cycles),
+so the order that the tree stage writes is the one in the netlist.
