@@ -266,3 +266,44 @@ yet. Flat timing in functional mode gives setup -171.3 ps at SS and hold -59.9, 
 
 The scan shift simulation passes on the top's four chains of T10's final netlist (1,563 flops each, 1,663 cycles),
 so the order that the tree stage writes is the one in the netlist.
+
+Sign-off of T10 in parts
+------------------------
+
+With no time left in the session for a whole run, sign-off ran on T10 in two parts beside each other:
+``--only`` all the layout and timing checks but ``drc`` (``-j 6``), and ``drc`` alone (``-j 3``). The ``drc`` part
+and the ``clocks``, ``ir``, ``lvs``, ``routing``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` checks had
+not ended when this record was written. Results so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, structure, placement, grid, power, parasitics, corners
+     - pass
+   * - size, equiv, rtl
+     - pass (the rtl check's pending row is gone: the ``-nofsm`` netlist matches)
+   * - slack
+     - setup -171.3 ps at SS (201 endpoints); hold -53.2 ps at FF (468 endpoints), -59.9 ps at SS
+   * - electrical
+     - 367 pins over the slew limit at SS, worst 715.2 ps on the frame broadcast's ``BUFx2`` chain
+   * - crossings
+     - 16 crossings from the ``scan_in`` ports to the lanes' ``scan_in`` pins without a ``[[crossing]]`` entry
+
+Most of the hold misses at FF run from a ``scan_in`` port to the lane scan pin straight below it, which T9's pin
+placement put a few micrometres apart, so they need hold cells at the top. The crossings come from the functional
+SDC's setup false path on those same paths, which leaves them without a clock in sign-off's view; they need a
+written ``[[crossing]]`` entry or another form of the exception.
+
+The project's own IR map of run L6's lane reads 0.426% on VDD and 0.408% on VSS at 1.25 times full load, against
+0.75%, and passes. The top's map on T10 had not ended.
+
+What was not done
+-----------------
+
+- No ECO on T10. Its setup and slew misses sit on the frame broadcast's repair buffers, its hold misses on the new
+  scan port paths, and its clock misses on the trunk and the east memory branch after routing.
+- Run T11 (the same flow with the grid loader fix) was started from synthesis beside T10's routing at low priority
+  and had reached the repair after the tree when the session ended; it was not finished.
+- The own power figures and the top's IR map on T10 did not finish.
