@@ -133,12 +133,17 @@ build/%/6_2_route.odb: build/%/6_1_global_route.odb $(call stamps,flow/detail_ro
 build/lane/6_3_eco.odb: build/lane/6_2_route.odb $(call stamps,flow/eco.tcl flow/lane/eco.tcl)
 	$(stage_lane) $(OPENROAD) flow/eco.tcl > build/lane/6_3_eco.log
 
+build/$(top)/6_3_eco.odb: build/$(top)/6_2_route.odb $(call stamps,flow/eco.tcl flow/$(top)/eco.tcl)
+	$(stage_top) $(OPENROAD) flow/eco.tcl > build/$(top)/6_3_eco.log
+
 # FINAL DATABASE, NETLIST AND PARASITICS
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef &: build/%/6_2_route.odb \
   $(call stamps,flow/final.tcl)
 	$(stage_env) $(OPENROAD) flow/final.tcl > build/$*/6_final.log
 
 build/lane/6_final.odb build/lane/6_final.def build/lane/6_final.v build/lane/6_final.spef: build/lane/6_3_eco.odb
+build/$(top)/6_final.odb build/$(top)/6_final.def build/$(top)/6_final.v build/$(top)/6_final.spef: \
+  build/$(top)/6_3_eco.odb
 
 # GDS
 # The memories have no layout in the platform, so their cells stay empty in the stream (GDS_ALLOW_EMPTY).

@@ -3,38 +3,46 @@ Integration notes
 
 The edge validator is delivered as one hard block, ``edge_validator``, of 693.036 by 263.52 um in ASAP7. It holds four copies of the lane partition (``u_lane0`` to ``u_lane3``) and 87 SRAM macros, and it runs from one clock pin at 1.0 GHz at SS. These notes are for the engineers who place it in the accelerator. The ports, registers and formats are specified in the Edge validator interface note, and the floorplan and clocking are derived in the implementation plan.
 
-The block is not signed off. The figures below name the run that made them, and every timing figure that involves a memory is an estimate (see Estimates).
+The block is not signed off (see Sign-off status). Each measured figure below names its run, and the top's figures come from run T10, routed to GDS with the lane of run L6. Every timing, power and drop figure rests on the memories' typical-only views, so all of them are estimates (see Estimates).
 
 Clocks
 ------
 
-``clk`` is the only clock pin. Inside, it drives the block's clock gate, the lane and unit gates, and a gate that passes every second edge as ``cfg_clk`` for the AXI4-Lite interface. The insertion is measured from the ``clk`` pin to the clock pin of every flop and memory of both levels, without derates, as the project's clock insertion check does. The neighbours balance their own trees to it.
+``clk`` is the only clock pin. Inside, it drives the block's clock gate, the lane and unit gates, and a gate that passes every second edge as ``cfg_clk`` for the AXI4-Lite interface. We measure the insertion from the ``clk`` pin to the clock pin of every flop and memory of both levels, flat, on the final netlists and extracted parasitics, with propagated clocks and without derates. The neighbours balance their own trees to it.
 
-.. list-table::
+.. list-table:: Insertion (latest sink) and skew delivered by run T10 with run L6's lane
    :header-rows: 1
 
    * - Clock
      - Frequency
      - Insertion budget
      - Skew budget
-     - Delivered at SS
+     - SS
+     - TT
+     - FF
    * - ``clk``
      - 1.0 GHz
      - 595 ps
      - 100 ps
-     - RUN T5 ROUTED: insertion and skew to be measured. Estimated on run T5's placement with run L5's routed lane: 620.9 ps, with 120.5 ps of skew.
+     - 608.5 ps, skew 181.1 ps
+     - 485.8 ps, skew 164.4 ps
+     - 417.7 ps, skew 157.4 ps
    * - ``cfg_clk`` (inside)
      - 500 MHz
      - 715 ps
      - 100 ps
-     - RUN T5 ROUTED: insertion and skew to be measured. Estimated as above: 579.0 ps, with 16.3 ps of skew.
+     - 550.1 ps, skew 30.2 ps
+     - 404.8 ps, skew 23.6 ps
+     - 321.7 ps, skew 20.8 ps
    * - ``scan_clk`` on ``clk``, shift mode
      - 100 MHz
      -
      -
+     - the ``clk`` tree with every gate open, not measured apart
+     -
      -
 
-The routed runs T4 and L4 gave 1,125.9 ps on ``clk`` with 313.8 ps of skew and 1,504.8 ps on ``cfg_clk``, on the tree builder's unrepaired tree. That tree has since been replaced.
+``clk`` misses both budgets in run T10. Its earliest sink at SS is the sine table's clock pin (427.4 ps), and its latest sinks are in lanes 2 and 3, whose clock pins the routed trunk reaches about 34 ps after those of lanes 0 and 1. The tree stage of the same run had met both budgets on placement parasitics, so the miss came with routing.
 
 The Liberty views state the insertion on the ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling, at their own corner and without derates. At the top a lane counts as a sink at its ``clk`` pin, so the top's figures leave out the lane's own insertion, which the lane's views state in the same way. The setup, hold and clock-to-output arcs count from the ``clk`` pin and already contain the insertion, so the chip must time the block with propagated clocks and must not add the insertion again as a latency.
 
@@ -48,9 +56,9 @@ The block's SDC times the AXI4-Lite ports against ``cfg_clk`` with 1.0 ns of the
 Port timing
 -----------
 
-The block registers every port inside, so each port sees at most one cell and a wire before or after its flop. The budgets count from the mean clock arrival at the block's registers, not from the clock pin (``at_mean_arrival`` in the SDC). The neighbours must balance their own trees to the block's insertion, and the external delays below count from that common arrival.
+The block registers every port inside, so each port sees at most one cell and a wire before or after its flop. The budgets count from the mean clock arrival at the block's registers, not from the clock pin (``at_mean_arrival`` in the SDC). The neighbours must balance their own trees to the block's insertion, and the external delays below count from that common arrival. Sign-off holds the clock of every port register to within 50 ps of that mean, so the mean stands for the arrival at any port register.
 
-.. list-table::
+.. list-table:: Port budgets, with sides and spans of run T10
    :header-rows: 1
 
    * - Ports
@@ -61,45 +69,50 @@ The block registers every port inside, so each port sees at most one cell and a 
    * - ``s_edge_*``
      - ``clk``
      - 400 ps
-     - west, y = 210 to 260 um
+     - west, y = 210.1 to 260.0 um
      - M4 and M6
    * - ``s_grid_*``
      - ``clk``
      - 550 ps
-     - west, y = 210 to 260 um
+     - west, y = 210.1 to 228.0 um, among the edge pins
      - M4 and M6
    * - ``m_result_*``
      - ``clk``
      - 450 ps
-     - east, y = 210 to 260 um
-     - M4 and M6
+     - east, y = 210.1 to 216.3 um
+     - M4
    * - ``s_axil_*``
      - ``cfg_clk``
      - 1.0 ns of 2.0 ns
-     - north, x = 267 to 341 um
+     - north, x = 353.7 to 496.3 um
      - M5
    * - ``cfg_phase``
      - ``clk``
      - 400 ps
-     - north, x = 343 to 351 um
+     - north, x = 346.4 to 346.7 um
      - M5
    * - ``clk``, ``rst_n``, ``cfg_rst_n``
      -
      -
-     - north, x = 343 to 351 um
+     - north, x = 346.4 to 346.7 um
      - M5
-   * - ``scan_*``, ``test_mode``
+   * - ``scan_en``, ``test_mode``, ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``clk`` (functional), ``scan_clk`` (shift)
+     - 500 ps for ``scan_in`` and ``scan_out`` (functional), 4 ns (shift)
+     - north, x = 340.0 to 340.9 um
+     - M5
+   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]`` of ``u_laneK``
      - ``clk`` (functional), ``scan_clk`` (shift)
      - 500 ps (functional), 4 ns (shift)
-     - north, x = 353 to 387 um
+     - north, above the lane, x = 156.0 + 173.232k to 162.3 + 173.232k um
      - M5
 
-Every minimum delay is 0. The block's constraints drive each input with a ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The Liberty views are written without those drivers, since the chip's own drivers take their place. The exact pin positions are in the LEF abstract. No pin is on the south edge.
+Every minimum delay is 0. The block's constraints drive each input with a ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The Liberty views are written without those drivers, since the chip's own drivers take their place. The exact pin positions are in the LEF abstract of the delivered run. No pin is on the south edge.
 
 Resets
 ------
 
-``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low, asserted asynchronously at the pins and synchronized inside, where they act after two ``clk`` cycles. Each must be held low for at least 16 ``clk`` cycles, which covers the synchronizer, the registered copies to the lanes and two ``cfg_clk`` edges. At power-up both are asserted together. Either may also be asserted alone, in mid-traffic. What each one clears and keeps is tabled in the interface note.
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low, asserted asynchronously at the pins and synchronized inside, where they act after two ``clk`` cycles. Each must be held low for at least 16 ``clk`` cycles, which covers the synchronizer, the registered copies to the lanes and two ``cfg_clk`` edges. ``clk`` and ``cfg_phase`` must run throughout. What each reset clears and keeps is tabled in the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +130,11 @@ Resets
      - the fourth ``clk`` cycle after the pin falls
      - the first cycle after it rises
 
-The cycle in which the pin changes is cycle 0. A transfer offered in the first cycle after a reset ends waits a few cycles and is not lost. In functional mode each reset pin reaches only the first flop of its synchronizer, bounded at 1.0 ns. In shift mode ``test_mode`` passes both pins straight to the registers, and the tester drives them on ``scan_clk`` like any other input.
+The cycle in which the pin changes is cycle 0. A transfer offered in the first cycle after a reset ends waits a few cycles and is not lost.
+
+At power-up both resets are asserted together. The interface note sets no order for their release, and the testbench releases both in the same cycle. Either may later be asserted alone, in mid-traffic. Both clear ENABLE, so after a reset the system loads the grid and the arm's model as needed and then sets ENABLE. A register write that arrives while the core is in reset waits for it.
+
+In functional mode each reset pin reaches only the first flop of its synchronizer, bounded at 1.0 ns. In shift mode ``test_mode`` passes both pins straight to the registers, and the tester drives them on ``scan_clk`` like any other input. Note that in run T10 those two paths miss hold in shift mode by up to 53.7 ps at SS with the budget's zero minimum delay, so until the top is fixed the tester must keep both reset pins stable for at least that long after each ``scan_clk`` edge, counted like every budget from the mean arrival.
 
 Scan
 ----
@@ -130,14 +147,14 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 4
    * - Chains
      - Flops a chain
      - Run
-   * - ``scan_in[15:0]``, four in each lane
-     - 683, 684, 684, 684
-     - L5
+   * - ``scan_in[4k+3:4k]``, four in each lane
+     - 683, 684, 684, 684 (2,735 a lane)
+     - L6
    * - ``scan_in[19:16]``, the top's own
-     - 1,568, 1,568, 1,568, 1,567 (RUN T5 ROUTED: to be read from its chain file)
-     - T4
+     - 1,563, 1,563, 1,563, 1,563 (6,252)
+     - T10
 
-The scan flops (``SDFH``) shift through their inverted output, so a chain carries its data inverted at every other flop. ``build/LEVEL/scan_chains.txt`` lists each chain's flops in order with their polarity, and the project's shift simulation checks every chain on the final netlists.
+The lane's chains are stitched after placement, and the top's are ordered again on its clock tree. The scan flops (``SDFH``) shift through their inverted output, so a chain carries its data inverted at every other flop. ``build/LEVEL/scan_chains.txt`` lists each chain's flops in order with their polarity, and the project's shift simulation checks every chain on the final netlists. A lane chain takes 684 shift cycles and a top chain 1,563, so loading every chain takes 1,563 ``scan_clk`` cycles.
 
 Power
 -----
@@ -147,21 +164,113 @@ The block has one supply, VDD and VSS. Its pins are the M9 straps, 2.0 um wide, 
 - columns at x = 25 + 50k um, k = 0 to 13, and rows at y = 25 + 50j um, j = 0 to 4,
 - VSS where k + j is even and VDD where it is odd,
 - each pad taken as 16 um wide, over three M9 straps of its net,
-- 35 bumps of each net, listed in ``signoff/edge_validator_bumps.toml``.
+- 35 bumps of each net, listed in ``signoff/edge_validator_bumps.toml`` as one source on each strap under a pad.
 
-The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2.25% to the top and 0.75% to each lane, because their drops add.
+When the grid is loaded and no edge is queued, the block gates its own clock and the lanes' clocks and enables no macro. It wakes on an edge, a grid beat or an AXI4-Lite write without any action from software. With one lane busy, only that lane's gate is open besides the top's, and only that lane's memories and the top's are enabled.
 
-When the grid is loaded and no edge is queued, the block gates its own clock and enables no macro. It wakes on an edge, a grid beat or an AXI4-Lite write without any action from software.
+We take the three power figures at TT on the final netlists and extracted parasitics, with the activity of the testbench's runs on those netlists. Full load comes from the ``workload`` run, and idle and one lane busy from the ``idle_wake`` run.
+
+.. list-table:: Power at TT, run T10 with run L6's lane (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Full load
+     - Idle
+     - One lane busy
+   * - window of the run
+     - 18,365.8 to 21,365.8 ns (3,000 ns, the middle of the steady span)
+     - 9,801.8 to 12,801.8 ns (3,000 ns)
+     - 13,065.8 to 15,895.8 ns (2,830 ns)
+   * - standard cells
+     - 61.356 mW
+     - 2.525 mW (4.1% of full load, budget 15%)
+     - 14.314 mW (23.3% of full load, budget 40%)
+   * - clock tree
+     - 20.053 mW
+     - 0.776 mW
+     - 5.877 mW
+   * - registers
+     - 18.091 mW
+     - 0.696 mW
+     - 4.133 mW
+   * - logic
+     - 23.207 mW
+     - 1.060 mW
+     - 4.314 mW
+   * - leakage, included above
+     - 0.345 mW
+     - 0.479 mW
+     - 0.408 mW
+   * - memories, from enable duty
+     - 40.881 mW
+     - 0
+     - 5.554 mW
+   * - memories enabled
+     - 87
+     - 0
+     - 24 (lane 0's 21 and the top's 3)
+
+The rows by kind are the groups of the power report (clock network, sequential and combinational cells), each with its own leakage and rounded there, so they add to the cell total within 0.01 mW. A memory costs the specification's figure for one access a cycle (1.0 mW for a 256x64 macro, 0.5 mW for the others) times its simulated enable duty. The memories' own views would add their clock energy and 11.2 mW of leakage in every state, and these figures leave both out. At full load each lane draws 11.9 to 12.0 mW of cells and 10.16 mW of memories. The lane takes one lookup a cycle, so each grid memory runs at a duty of 0.5. The specification's full load, with two lookups a cycle, is estimated in the implementation plan, section Power.
+
+Sign-off's power figure is a different quantity, and it is the one that sizes the grid. It is taken at TT over the whole steady span of the ``workload`` run (12,953.8 to 26,777.8 ns). At the top each lane counts with the specification's full load, 31.7 mW from the implementation plan (section Power), which the sign-off configuration states with its reason, and not with its activity at the top. Every memory counts at the locked figure for one access a cycle, and the memory view's own clock energy and leakage come on top. Run L6's lane reads 103.4 mW in sign-off, of which 91.3 mW is memory and 12.1 mW cells, so the two methods agree on the cells and differ by a factor of nine on the memories.
+
+The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2.25% to the top and 0.75% to each lane, because their drops add. The project's maps solve each level's grid at its own full load and scale the drop by 1.25. Sign-off solves at its own power figure, so its limits are 1.8% and 0.6%. A lane's map takes the activity of the lane that drew most at full load (lane 0) and feeds the grid at the lane's M6 supply pins. The top's map feeds it at the bumps and draws each lane's full-load power at the lane.
+
+.. list-table:: Static IR drop (estimates)
+   :header-rows: 1
+
+   * - Analysis
+     - Run
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - own map, lane
+     - L6, with lane 0's activity in T10
+     - 22.2 mW at full load
+     - 0.426% at 1.25 times
+     - 0.408% at 1.25 times
+     - 0.75%
+   * - own map, top
+     - T10 with L6
+     - 102 mW at full load
+     - 0.72% at full load (5.025 mV), 0.90% at 1.25 times
+     - not run
+     - 2.25%
+   * - sign-off, lane
+     - L6
+     - 103.4 mW
+     - 0.34%
+     - 0.32%
+     - 0.6%
+   * - sign-off, top (in parts)
+     - T10
+     - 437 mW
+     - 2.32%
+     - not run
+     - 1.8%
+
+The top's own map on run T10 stopped after VDD, so its scaled figure above is the VDD drop times 1.25 and not the check's own line.
+
+.. figure:: ../runs/images/ir_lane_vdd_l6.png
+   :width: 45%
+
+   Drop on VDD at M1 in run L6's lane at full load, from the lane's own map. The worst point is at the supply pin of a frame memory in the east channel.
+
+.. figure:: ../runs/images/ir_top_vdd_t10.png
+   :width: 90%
+
+   Drop on VDD at M1 in run T10's top at full load, from the top's own map, with the lanes drawn as blocks. The worst point is at the sine table's supply pin at the east end of the strip.
 
 Layers and keep-outs
 --------------------
 
-The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only, in the top's M8 mesh and in the M9 straps that are its supply pins. The abstract obstructs every layer from M1 to M9 over the block, so no chip wire crosses the block, and the bumps land on its M9 straps. The outline is the block's die, and its core is inset 1.08 um on every side.
+The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only, in the top's M8 mesh and in the M9 straps that are its supply pins. Run L6's lane has signal wires on M2 to M6 and run T10's top on M2 to M7, with none on M8 or M9. The abstract obstructs every layer from M1 to M9 over the block, so the chip must treat the whole outline as a routing blockage, and the bumps land on the block's M9 straps. The outline is the block's die, and its core is inset 1.08 um on every side. Pins are on the west, north and east edges only, as tabled under Port timing.
 
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/views/`` from each level's final database. The lane's set serves the four lane instances when the block is read hierarchically.
+``make views`` writes the views under ``build/views/`` from each level's final database. The lane's set serves the four lane instances when the block is read hierarchically. The lane's views were written from run L6. The top's were last written from run T4 and have not yet been written from T10.
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +313,62 @@ The Liberty views cover functional mode only. Ports held by case analysis (``sca
 Memories in the layout
 ----------------------
 
-The 87 memories are the platform's fakeram models: 64 ``fakeram_256x64`` and 20 ``fakeregfile_64x64`` in the lanes, and one ``fakeram7_64x256`` and two ``fakeram7_256x32`` at the top. The platform has no layout for them, so each is an empty cell in the stream, placed by name and orientation only. The project's GDS check fails on a memory cell with shapes and on a lane cell without its own layout. Real memory layouts must be merged into these cells before the block's DRC and LVS mean anything at the chip, and their timing replaces the memories' typical-only views.
+The 87 memories are the platform's fakeram models, 64 ``fakeram_256x64`` and 20 ``fakeregfile_64x64`` in the lanes, and one ``fakeram7_64x256`` and two ``fakeram7_256x32`` at the top. The platform has no layout for them, so each is an empty cell in the stream, placed by name and orientation only. The project's GDS check fails on a memory cell with shapes and on a lane cell without its own layout. Real memory layouts must be merged into these cells before the block's DRC and LVS mean anything at the chip, and their timing replaces the memories' typical-only views.
 
 Estimates
 ---------
 
-These figures rest on an abstract or on a typical-only memory view, so they are estimates:
+These figures rest on a typical-only memory view or on an abstract, so they are estimates:
 
-- every slack and timing arc that involves a memory, at every corner, because each memory has one typical view, which the SDC derates by 10%,
+- every slack, insertion and timing arc that involves a memory, at every corner (the SDC derates the memories by 10%),
 - the top's views and any top figure taken from the lane's views rather than its netlist and parasitics,
-- the insertion figures above, which rest on the top's placement until the routed run is measured, and
-- the power figures, whose memory part comes from enable duty and an assumed power per access.
+- the power figures, whose memory part comes from enable duty and an assumed power per access, and sign-off's power, whose memory part comes from the typical views' energy and leakage, and
+- every IR drop, which rests on those powers.
 
 Sign-off status
 ---------------
 
-The block is not signed off. Sign-off runs on each level with its own configuration, and what it misses is listed in ``signoff/pending``. The lane (run L5) misses it on small items: hold by 7.5 ps at FF on four input endpoints, ten pins 6 ps over the slew limit, six clock pins over 60 ps of slew at TT, and 12 M4 spacing markers beside grid memories. The top's last routed run (T4) was routed on an unrepaired tree and carries run L4's lane, so its slack, clocks, electrical checks, IR drop, DRC and LVS are open. RUN T5 ROUTED: its sign-off figures replace these when it completes. The project's own checks (flat timing, clock insertion, IR maps) are open on the same runs, and the power budgets were met on runs T4 and L4 (idle 4.9%, one lane 26.9% of 67.2 mW).
+The block is not signed off. The lane signs off whole in run L6. The top's latest routed run, T10, was signed off in parts and misses, and the next top run carries the RTL fix of the grid loader's gate enable, which T10 was placed without. Each miss stands with its figure in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - lane, whole sign-off
+     - L6
+     - SIGNOFF PASS, with setup +33.0 ps at SS, hold +8.0 ps at FF and 103.4 mW at TT over the workload's steady span
+   * - top, design, structure, placement, grid, power, parasitics, corners, size, equivalence and RTL match
+     - T10, in parts
+     - pass
+   * - top, setup and hold (sign-off's slack and the own flat timing)
+     - T10 with L6
+     - Setup -171.3 ps at SS on the frame broadcast to lane 0. Hold -53.2 ps at FF in sign-off, mostly from the scan ports to the lane scan pins below them, and -59.9, -38.8 and -57.4 ps at SS, TT and FF in flat timing.
+   * - top, electrical
+     - T10, in parts
+     - 367 pins over the slew limit at SS, worst 715.2 ps against 320 ps, on the frame broadcast
+   * - top, crossings
+     - T10, in parts
+     - 16 crossings from the ``scan_in`` ports to the lanes' ``scan_in`` pins without a written entry
+   * - top, IR drop
+     - T10, in parts
+     - VDD over the limit, VSS not analysed (see Power)
+   * - top, clocks, DRC, LVS, routing, SDC, constrained endpoints, exceptions and levels
+     - T10, in parts
+     - Not finished in the parts that ran. The last whole top run (T4, with run L4's lane) failed clocks, DRC, LVS and levels.
+   * - clock insertion and skew
+     - T10 with L6
+     - misses on ``clk`` (see Clocks)
+   * - SLVT share, at most 28%
+     - T10 with L6
+     - top 15.7%, lane 10.0%, block 11.9%, pass
+   * - idle and one-lane power, memory enables
+     - T10 with L6
+     - pass (see Power)
+   * - IR maps
+     - L6, T10
+     - the lane's passes, the top's has VDD only (see Power)
+   * - scan shift through every chain
+     - L6, T10
+     - pass

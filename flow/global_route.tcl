@@ -34,8 +34,14 @@ if {[info exists repair_after_global_route] && [llength $repair_after_global_rou
   unset_case_analysis $test_controls
   set_false_path -from [get_ports scan_en] -to [get_pins -hierarchical */SE -filter "direction == input"]
   global_route -start_incremental
+
+  # Repair buffers placed on placement's estimates drove the frame broadcast to lane 0 as a string of five BUFx2
+  # cells with up to 263 ps of slew (run T10), so slew and capacitance are repaired on the global routes first.
+  if {"design" in $repair_after_global_route} {
+    repair_design
+  }
   if {"setup" in $repair_after_global_route} {
-    repair_timing -setup -skip_gate_cloning -repair_tns 100
+    repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $global_route_setup_margin
   }
   if {"hold" in $repair_after_global_route} {
     unset_dont_use [get_lib_cells $hold_cells]

@@ -218,14 +218,22 @@ foreach path $enable_paths {
 }
 
 # LANE TRUNK
-# An H-tree from the block gate along the channel above the lanes, on M5 and M6: one buffer at the middle and one
-# above each pair of lanes, so every lane pin is the same distance from the gate.
+# An H-tree from the block gate along the channel above the lanes, on M5 and M6: one buffer at the middle, one
+# above each pair of lanes and one above each lane's clock pin, so every lane pin is the same distance from the gate.
+# With the pair buffers driving the lane pins 87 um away, the routed pins saw 150 to 190 ps of slew at FF (run T10),
+# which raised the lanes' hold times on their inputs to 110 ps and spread the lanes' arrivals over 34 ps.
 set lane_pins [lsort -integer -index 1 [lmap iterm $lane_pins {list $iterm [lindex [$iterm getAvgXY] 1]}]]
 set lane_pins [lmap entry $lane_pins {lindex $entry 0}]
 lassign [centre $lane_pins] trunk_x lane_pin_y
 set trunk_y [expr {$lane_pin_y + $trunk_height}]
-set trunk_west [lrange $lane_pins 0 1]
-set trunk_east [lrange $lane_pins 2 3]
+set lane_buffers {}
+foreach iterm $lane_pins {
+  set name clock_trunk_[[$iterm getInst] getName]
+  lassign [centre [list $iterm]] lane_x
+  lappend lane_buffers [input_of [add_buffer $name $clock_trunk_buffer $lane_x $trunk_y [list $iterm]]]
+}
+set trunk_west [lrange $lane_buffers 0 1]
+set trunk_east [lrange $lane_buffers 2 3]
 lassign [centre $trunk_west] west_x
 lassign [centre $trunk_east] east_x
 add_buffer clock_trunk_west $clock_trunk_buffer $west_x $trunk_y $trunk_west

@@ -12,27 +12,29 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS); top -171.3 ps routed (run T10's final report and flat timing) | runs L6, T10 |
-| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off; top -59.9 ps at SS and -57.4 ps at FF in flat timing of the routed runs T10 and L6 | runs L6, T10 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS), top -171.3 ps routed (run T10's final report and flat timing) | runs L6, T10 |
+| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off, top -59.9 ps at SS and -57.4 ps at FF in flat timing of the routed runs T10 and L6 | runs L6, T10 |
 | Throughput | 16 cycles a pose at one sphere a cycle (lock: at most 16) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
-| Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis; 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
+| Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis, 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
 | Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508 at synthesis, of which 47,580 logic | run T2 |
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
-| Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T4 |
-| SLVT share | at most 28% | top 13.7%, each lane 8.8%, block 10.2% | `slvt-share` on runs T4 and L4 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T10 and L6: 608.5 ps on `clk` with 181.1 ps of skew, 550.1 ps on `cfg_clk`; T10's tree stage gave 591.9 ps and 98.5 ps (estimate) | `clock-insertion` |
+| Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T10 |
+| SLVT share | at most 28% | top 15.7%, each lane 10.0%, block 11.9% (run T10 with run L6's lane) | `slvt-share` on runs T10 and L6 |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T10 and L6, 608.5 ps on `clk` with 181.1 ps of skew and 550.1 ps on `cfg_clk` (T10's tree stage gave 591.9 ps and 98.5 ps), estimates | `clock-insertion` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
-| Idle and one-lane power | 15% and 40% of full load | 4.9% and 26.9% of 67.2 mW (standard cells at TT, final netlists and parasitics); no memory enabled when idle, only lane 0's and the top's with one lane busy | `power-figures` on runs T4 and L4 |
-| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps: top 5.29% (VDD) and 3.00% (VSS), lane 1.24% and 1.65% on run L4's grid; sign-off on run T4's top 19.08% on VDD at the workload's steady 438.8 mW, of which the new M8 and M9 meshes leave 2.31% and 2.42% in a solve with sign-off's model on T4's routed top (estimate, not yet a sign-off run); sign-off on run L5's lane 0.34% and 0.32% at 103.4 mW | `ir-top`, `ir-lane` on runs T4 and L4; sign-off `ir`; `runs/top_power_grid.rst` |
-| Layers | lane M1-M6, top M1-M7, M8-M9 power | set in the flow and held by the floorplan check; lane routed on M2-M6, top on M2-M7 | runs L5, T4 |
-| Scan | full scan, 20 chains | every flop a scan flop; 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L5 and T10 |
+| Idle and one-lane power | 15% and 40% of full load | 4.1% and 23.3% of 61.36 mW (standard cells at TT on run T10's final netlists and parasitics with run L6's lane, estimate), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T10 and L6 |
+| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.90% on VDD on run T10 (0.72% at full load) with VSS not run. Sign-off at the workload's own power (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 2.32% on VDD at 437 mW on run T10 in parts with VSS not run. All estimates | `ir-lane`, `ir-top` on runs L6 and T10, sign-off `ir` |
+| Layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check, lane routed on M2 to M6, top on M2 to M7, nothing on M8 or M9 | runs L6, T10 |
+| Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T10 |
 | Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels, one exclusion | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; lane 29 of 30 and 18 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 18 of 20 | sign-off `mutants` |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit `6cbf0df`. A later RTL change names its reason (a report, a review or a failing test) in its commit. The one change since is the grid loader's gate enable (run T10's report).
+**The design is not signed off.** Only the lane is signed off whole, by run L6 (SIGNOFF PASS with the committed configuration). The top's latest routed run, T10, was signed off in parts and misses, and no whole sign-off run of the top has passed. The integration notes, section Sign-off status, table every check with its run.
+
+The RTL is frozen at commit `6cbf0df`. A later RTL change names its reason (a report, a review or a failing test) in its commit. The one change since is the grid loader's gate enable (see the open items below).
 
 Outlines at the 52% utilization target, for the limits:
 
@@ -41,14 +43,27 @@ Outlines at the 52% utilization target, for the limits:
 | `lane` | 161.244 x 193.32 | 1.08 to 160.164 x 1.08 to 192.24 | `u_lane0` to `u_lane3` at x = 6.048 + 173.232 k, y = 4.32, R0 |
 | `edge_validator` | 693.036 x 263.52 | 1.08 to 691.956 x 1.08 to 262.44 | strip for the top's logic from y = 209.64 to the core's top |
 
-Closed so far: the lane's whole sign-off (run L6, SIGNOFF PASS with the committed configuration), the specification and review table, the reference model, the full-size RTL of both levels, the testbench with full line and branch coverage, constraints for both modes at both levels, scan insertion and stitching, each level's own clock tree, routing to GDS at both levels with whole sign-off runs, the top's bump mesh, and the project's own checks: floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation, each with a failing case. CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
+Closed so far:
 
-Open:
+- the lane's whole sign-off (run L6, SIGNOFF PASS),
+- the specification and review table, the reference model, the full-size RTL of both levels, the testbench with full line and branch coverage, and constraints for both modes at both levels,
+- scan insertion and stitching, each level's own clock tree, routing to GDS at both levels, and the top's bump mesh,
+- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation). The SLVT share, the power figures, the lane's IR map and the scan shift of every chain pass on runs T10 and L6.
 
-- The top (run T10) is routed to GDS on its own tree with L6's lane, with one router marker (an M2 short). Its final report and the flat timing miss setup by 171.3 ps on the frame broadcast to lane 0 and hold by up to 59.9 ps. The flat insertion on the routed levels is 608.5 ps with 181.1 ps of skew, against 591.9 ps and 98.5 ps at the tree stage, because the lanes' clock pins came out 34 ps apart and the sine table's clock pin 117 ps early after routing (`runs/top_route_9.rst`). Sign-off on T10 ran in parts (see that record); it is not a whole run.
-- The grid loader's gate took its enable from the `s_grid_tvalid` port, which no layout can time against the 550 ps budget. The RTL now enables it from the open port's registers; the next top run (T11) is the first to carry it.
-- The top's power and IR figures on the new grid, and the own power figures and IR maps on final netlists, are still to be taken on a routed top that meets timing.
+CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
+
+Open, each with its row in the sign-off pending list:
+
+- Top timing. Run T10 misses setup and hold after routing (see the table). Setup fails on the frame broadcast to lane 0, through weak repair buffers, and most hold misses at FF run from the scan ports to the lanes' scan pins straight below them.
+- Top clocks. The flat insertion and skew on `clk` miss on run T10 (see the table), because after routing the lanes' clock pins came out 34 ps apart and the sine table's clock pin 117 ps early. Sign-off's clock check did not finish on T10. On run T4 it found 68.0 ps of port skew against 50 ps and 144 clock pins over the 60 ps slew limit at TT.
+- Electrical. Run T10 has 367 pins over the slew limit at SS, worst 715.2 ps against 320 ps, on the frame broadcast.
+- Crossings. On run T10 the 16 paths from the `scan_in` ports to the lanes' `scan_in` pins have no written crossing entry.
+- IR drop. Sign-off's top analysis on run T10 is over its limit on VDD and did not reach VSS, and the top's own map on T10 has VDD only (see the table).
+- DRC, LVS and the levels check did not finish on run T10. The last whole top run (T4) failed them on run L4's lane.
+- The grid loader's gate took its enable from the `s_grid_tvalid` port, which no layout can time against the 550 ps budget. The RTL now enables it from the open port's registers, and the next top run (T11) is the first to carry it.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
+
+The run record of runs T9 and T10 gives the causes and what was not done.
 
 ## Layout of the repository
 
