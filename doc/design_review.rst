@@ -66,12 +66,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - One R c + t stage has 7 to 8 full-adder levels, about 1,180 ps with setup, uncertainty and derate.
      - high
      - Three stages: partial products to carry-save, products and t together, the final add.
-     - placed timing at SS (lane +68.0 ps in run L4) and the SLVT share (12.9% over the block on placed netlists)
+     - sign-off timing at SS on the routed lane (+33.0 ps in run L6) and the SLVT share (11.9% over the block on the routed runs T10 and L6)
    * - DR-12
      - The queue macro is 46.8 um and the table and buffer 42 um tall with pins on a tall edge, too tall for a shorter strip.
      - medium
      - Strip about 52 um (52.8 um as built), die about 736 by 276 um for the two-sphere lane and 693.0 by 263.5 um for the one-sphere lane.
-     - floorplan stage with legal macros in every run to T4, held by the floorplan and placement checks in CI
+     - floorplan stage with legal macros in every run to T12, held by the floorplan and placement checks in CI
    * - DR-13
      - 587 um from the clock pin to the farthest grid macro through three gates gives about 760 ps with the platform's clock wire RC.
      - medium

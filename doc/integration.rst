@@ -234,8 +234,8 @@ The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2
    * - own map, top
      - T10 with L6
      - 102 mW at full load
-     - 0.72% at full load (5.025 mV), 0.90% at 1.25 times
-     - not run
+     - 0.897% at 1.25 times (6.28 mV)
+     - 0.871% at 1.25 times (6.10 mV)
      - 2.25%
    * - sign-off, lane
      - L6
@@ -243,14 +243,14 @@ The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2
      - 0.34%
      - 0.32%
      - 0.6%
-   * - sign-off, top (in parts)
+   * - sign-off, top, power and ir checks alone
      - T10
-     - 437 mW
-     - 2.32%
-     - not run
+     - 150.3 mW, each lane at the specification's 31.7 mW
+     - 0.858%, at the sine table
+     - 0.825%, at the result buffer
      - 1.8%
 
-The top's own map on run T10 stopped after VDD, so its scaled figure above is the VDD drop times 1.25 and not the check's own line.
+Before each lane counted at the specification's full load, sign-off's top analysis of run T10 read 2.32% on VDD at 437 mW, with each lane at its own run's 103.4 mW.
 
 .. figure:: ../runs/images/ir_lane_vdd_l6.png
    :width: 45%
@@ -261,6 +261,11 @@ The top's own map on run T10 stopped after VDD, so its scaled figure above is th
    :width: 90%
 
    Drop on VDD at M1 in run T10's top at full load, from the top's own map, with the lanes drawn as blocks. The worst point is at the sine table's supply pin at the east end of the strip.
+
+.. figure:: ../runs/images/ir_top_vss_t10.png
+   :width: 90%
+
+   Drop on VSS at M1 in run T10's top at full load, from the top's own map.
 
 Layers and keep-outs
 --------------------
