@@ -221,6 +221,25 @@ proc lift_memories {report} {
   }
 }
 
+# ROUTER MARKERS
+# A level that sets eco_reroute_markers routes every signal net that a marker of the last detailed route names
+# again, since the router stops with what its last pass left.
+proc reroute_markers {report} {
+  global block moved_nets
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $moved_nets $net]} {
+        dict set moved_nets $net 1
+        puts "router marker on $name: routed again"
+      }
+    }
+  }
+}
+
 # CLOCK PINS
 # A register or memory clock pin over the limit is mended at its driver. Registers that hang on a branch of the
 # tree, beside its buffers, get a buffer of their own, and the branch then goes to the router's clock layers. A leaf
@@ -317,6 +336,59 @@ proc repair_slew {} {
     }
     puts [format "slew on %s: %s from %s to %s, %.1f ps" [get_full_name $net] [$inst getName] $from \
       [[$inst getMaster] getName] $worst]
+  }
+}
+
+# SETUP
+# Placement's repair left long wires behind strings of small buffers, which routing made slower than the global routes
+# had shown (frame broadcast to lane 0 at -166 ps in run T11). On each path under the setup margin, the cells from the
+# endpoint back are sized up a step at a time while the endpoint gains. Hold repair follows, on the sized design.
+proc repair_setup {} {
+  global eco_setup_margin
+  # The paths are read out by name first, since a change of the netlist leaves the path objects invalid.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF|ICG|fakeram|lane)} [get_property $cell ref_name]]} continue
+      lappend cells [get_full_name $cell]
+    }
+    lappend ends [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  puts "setup endpoints under the margin: [llength $ends]"
+  foreach entry $ends {
+    lassign $entry end_name cell_names
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} continue
+    set cells [lmap name $cell_names {
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} continue
+      set cell
+    }]
+    set before [get_property $end slack_max]
+    set start $before
+    foreach cell [lreverse $cells] {
+      if {$before >= $eco_setup_margin} break
+      set inst [sta::sta_to_db_inst $cell]
+      while {$before < $eco_setup_margin} {
+        set master [get_property $cell ref_name]
+        if {![size_up $inst]} break
+        set after [get_property $end slack_max]
+        if {$after < $before + 0.5} {
+          replace_cell $cell $master
+          break
+        }
+        set before $after
+        mark_changed $inst
+      }
+    }
+    if {$before > $start} {
+      puts [format "setup at %s: %.1f ps to %.1f ps" $end_name $start $before]
+    }
   }
 }
 
@@ -418,8 +490,14 @@ for {set round 1} {$round <= 2} {incr round} {
   report_state "before round $round"
   global_route -start_incremental
   lift_memories $drc_report
+  if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
+    reroute_markers $drc_report
+  }
   repair_clock_pins
   repair_slew
+  if {[info exists eco_repair_setup] && $eco_repair_setup} {
+    repair_setup
+  }
   repair_hold
   if {![dict size $changed] && ![dict size $moved_nets]} {
     global_route -end_incremental

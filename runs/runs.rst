@@ -210,3 +210,27 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 1 router marker (M2 short)
      - ``top_route_9.rst``
+   * - T11
+     - top
+     - grid loader gate on ``grid_mode``; synthesis with ``-nofsm``; T10's flow with slew repair on global routes
+     - detailed route (2 h 39 min at 10 threads), final stage, GDS; sign-off in parallel parts
+     - 51,488 at synthesis
+     - 135,522 with the lanes, 75%
+     - -51.2 after the tree's repair; -74.4 on global routes after the second repair; -166.0 final
+     - -11,258.1 on global routes; -7,508.6 final
+     - +14.6 after the tree's repair (4,979 hold cells); +4.9 on global routes (851 more); -35.6 at SS final, -24.6 at FF in sign-off
+     - 0
+     - 1 router marker (M4 spacing, a clock net and a VDD strap)
+     - ``top_route_11.rst``
+   * - T12
+     - top
+     - as T11; a trunk buffer above each lane's clock pin; 30 ps setup margin on global routes
+     - clock tree, repair, global route with no overflow; not routed
+     - as T11
+     - as T11
+     - -54.3 after the tree's repair; -124.3 on the first global route; -77.5 after the second repair and route
+     - -9,008.7 on global routes
+     - +14.6 after the tree's repair (5,686 hold cells); +2.8 on global routes
+     - 0
+     - not run
+     - ``top_route_11.rst``

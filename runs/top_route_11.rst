@@ -94,4 +94,71 @@ Results
    * - after the repair on global routes and the second whole route
      - -99.8 ps, TNS -2,220.8 ps, hold -19.6 ps
      - -74.4 ps, TNS -11,258.1 ps, hold +4.9 ps, 0 overflow
+     - -77.5 ps, TNS -9,008.7 ps, hold +2.8 ps, 0 overflow
+   * - detailed route
+     - 1 h 50 min at 15 threads, 1 marker
+     - 2 h 39 min at 10 threads, 1 marker
+     - not run
+   * - final database, setup, TNS and hold at SS
+     - -171.3 ps, -4,461.9 ps, -59.9 ps
+     - -166.0 ps, -7,508.6 ps, -35.6 ps
      -
+
+T11's repair on global routes ended at -16.0 ps with one endpoint below zero, and the second whole route, which the
+flow runs because the incremental route leaves the changed nets' overflow in place, took it to -74.4 ps with a TNS of
+-11.3 ns. T12's 30 ps margin gave the same picture (-77.5 ps). Detailed routing then lost another 92 ps on T11, all on
+the frame broadcast to lane 0:
+
+::
+
+    559.7 ^ frame_data[55]$_DFF_P_/CLK          (east group of the core gates)
+    777.1 ^ _56812_/Y (INVx1_ASAP7_75t_SL)       fanout 8, slew 149.1
+   1530.2 ^ place15101/Y (BUFx3_ASAP7_75t_R)     after place15105 to place15102, four BUFx2
+   1570.5 ^ lane_frame_data[55]$_DFF_P_/D       clocked at 462.0 (west group)
+   -166.0   slack (VIOLATED)
+
+The five buffers come from placement's repair, and neither repair on the tree nor on the global routes sized them,
+since the path met timing there. The launch register is clocked 98 ps after the capture register, because the east
+and west groups of the core gates came out of routing that far apart.
+
+ECO stage
+---------
+
+The top now has an ECO stage as the lane has (``flow/edge_validator/eco.tcl``), with two steps of its own: the nets
+in the router's markers are routed again, and the cells on each path under the 20 ps setup margin are sized up from
+the endpoint back while the endpoint gains (``repair_setup`` in ``flow/eco.tcl``). The first ECO run on T11's routed
+database, before the setup step existed, was stopped by the kernel's out-of-memory killer in its first detailed route
+(20 GB, beside five sign-off runs), after its first round had placed 870 hold cells and 1,446 changed cells in all.
+The setup step was then run alone on T11's extracted routed database at SS, without routing: the worst path went
+from -166.0 ps to +31.0 ps by sizing its inverter and five buffers. No whole ECO run of the top has finished, so the
+final database and the sign-off below are T11's without an ECO.
+
+Sign-off of T11, in parallel parts
+----------------------------------
+
+The run was split into groups, each with its own output folder, because a whole run of the top does not fit in the
+session beside the layout runs. Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on T11
+   * - equiv, rtl, crossings, structure, size, placement, grid, macros, rebuilt, parasitics, corners, power
+     - pass (antenna and frozen not applicable)
+   * - ir
+     - pass: 0.860% on VDD (sine table) and 0.826% on VSS (result buffer) at 150.55 mW, limit 1.8%
+   * - lvs
+     - pass, apart from its now empty pending row
+   * - slack
+     - setup -166.0 ps at SS on 350 of 14,943 endpoints (frame broadcast); hold -35.6 ps at SS on 13 endpoints,
+       -24.6 ps at FF on 386 (scan ports to the lanes' scan pins first, against -53.2 ps on T10); shift mode -63.8 ps
+       at SS from ``rst_n`` to the core reset synchronizer
+   * - electrical
+     - 273 pins over the slew limit at SS, worst 583.4 ps at a placement buffer (367 and 715.2 ps on T10)
+   * - gatesim
+     - fail on the synthesized netlist: from the first random start every run stops at 3 ns on the lane's cancel
+       assertion (``lane.sv`` line 222), which is evaluated there before reset has acted; the cause was not traced
+       further, and the final netlist passes all eleven runs from every start
+   * - drc
+     - not finished: 21 of 378 windows in 38 min at three cores, stopped for time

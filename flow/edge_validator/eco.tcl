@@ -8,3 +8,10 @@ set eco_clock_slew_limit 55
 
 # Registers that hang on a branch of the tree get a buffer of this size beside them.
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
+
+# Run T11's detailed route ended with one M4 spacing marker between a clock net and a VDD strap.
+set eco_reroute_markers 1
+
+# Run T11's frame broadcast to lane 0 missed setup by 166 ps through five BUFx2 cells that placement's repair left on
+# a 500 um wire; sized up on the routed database, the worst path went to +31 ps.
+set eco_repair_setup 1

@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS). The top is routed to GDS on its own clock tree (run T10), after the sine table moved out of the middle of the strip, which removed the global-route overflow of runs T5 to T8. Its timing and clock insertion still miss after routing. See "Status" below.
+**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS). The top's latest routed run, T11, was signed off in parts without an ECO. It passes 17 checks, among them equivalence, LVS and IR drop, and misses on setup (-166.0 ps), hold, port skew, clock slew, signal slew and a gate-level run of the synthesized netlist. Its DRC did not finish. See "Status" below.
 
 ## Targets and results
 
@@ -12,20 +12,20 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS), top -171.3 ps routed (run T10's final report and flat timing) | runs L6, T10 |
-| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off, top -59.9 ps at SS and -57.4 ps at FF in flat timing of the routed runs T10 and L6 | runs L6, T10 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS), top -166.0 ps routed without an ECO, on the frame broadcast to lane 0 (sign-off on run T11) | runs L6, T11 |
+| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off, top -24.6 ps at FF and -35.6 ps at SS in sign-off on run T11, -63.8 ps at SS in shift mode | runs L6, T11 |
 | Throughput | 16 cycles a pose at one sphere a cycle (lock: at most 16) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
 | Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis, 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
 | Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508 at synthesis, of which 47,580 logic | run T2 |
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
 | Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T10 |
-| SLVT share | at most 28% | top 15.7%, each lane 10.0%, block 11.9% (run T10 with run L6's lane) | `slvt-share` on runs T10 and L6 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T10 and L6, 608.5 ps on `clk` with 181.1 ps of skew and 550.1 ps on `cfg_clk` (T10's tree stage gave 591.9 ps and 98.5 ps), estimates | `clock-insertion` |
+| SLVT share | at most 28% | top 15.5%, each lane 10.0%, block 11.9% (run T11 with run L6's lane) | `slvt-share` on runs T11 and L6 |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T11 and L6, 634.5 ps on `clk` with 198.7 ps of skew and 538.6 ps on `cfg_clk` (estimates). Sign-off's port skew on T11 is 71.6 ps against 50 | `clock-insertion`, sign-off `clocks` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.1% and 23.3% of 61.36 mW (standard cells at TT on run T10's final netlists and parasitics with run L6's lane, estimate), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T10 and L6 |
-| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.897% and 0.871% on run T10. Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.858% and 0.825% at 150.3 mW on run T10 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T10, sign-off `ir` |
+| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.897% and 0.871% on run T10. Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T10, sign-off `ir` |
 | Layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check, lane routed on M2 to M6, top on M2 to M7, nothing on M8 or M9 | runs L6, T10 |
-| Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T10 |
+| Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T11 |
 | Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels, one exclusion | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 18 of 20 | sign-off `mutants` |
@@ -48,20 +48,23 @@ Closed so far:
 - the lane's whole sign-off (run L6, SIGNOFF PASS),
 - the specification and review table, the reference model, the full-size RTL of both levels, the testbench with full line and branch coverage, and constraints for both modes at both levels,
 - scan insertion and stitching, each level's own clock tree, routing to GDS at both levels, and the top's bump mesh,
-- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation). The SLVT share, the power figures, the lane's IR map and the scan shift of every chain pass on runs T10 and L6.
+- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation). The SLVT share, the scan shift of every chain and the four-state simulation pass on runs T11 and L6, and the power figures and both IR maps on runs T10 and L6.
 
 CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
 
 Open, each with its row in the sign-off pending list:
 
-- Top timing. Run T10 misses setup and hold after routing (see the table). Setup fails on the frame broadcast to lane 0, through weak repair buffers, and most hold misses at FF run from the scan ports to the lanes' scan pins straight below them.
-- Top clocks. The flat insertion and skew on `clk` miss on run T10 (see the table), because after routing the lanes' clock pins came out 34 ps apart and the sine table's clock pin 117 ps early. Sign-off's clock check did not finish on T10. On run T4 it found 68.0 ps of port skew against 50 ps and 144 clock pins over the 60 ps slew limit at TT.
-- Electrical. Run T10 has 367 pins over the slew limit at SS, worst 715.2 ps against 320 ps, on the frame broadcast.
-- DRC, LVS and the levels check did not finish on run T10. The last whole top run (T4) failed them on run L4's lane.
-- The grid loader's gate took its enable from the `s_grid_tvalid` port, which no layout can time against the 550 ps budget. The RTL now enables it from the open port's registers, and the next top run (T11) is the first to carry it.
+- Top setup. Run T11 misses by 166.0 ps on the frame broadcast to lane 0, through five small buffers that placement's repair left on a 500 um wire and that routing made slower than the global routes had shown. The top's new ECO stage sizes such paths up on the routed database, which took the worst path to +31.0 ps in a trial on T11, but no whole ECO run of the top has finished.
+- Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for these.
+- Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The lanes' clock pins came out of routing up to 52 ps apart. Run T12, which puts a trunk buffer above each lane's pin, is routed globally and waits for detailed routing.
+- Electrical. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps.
+- Gate-level simulation of the synthesized top stops on a lane assertion before reset has acted (the final netlist passes), and the top's DRC did not finish on T11 (about two hours of the whole machine).
+- The levels check and a whole sign-off run of the top have not been run on T11.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run record of runs T9 and T10 gives the causes and what was not done.
+The run records of runs T9 and T10 and of runs T11 and T12 give the causes and what was not done.
+
+Release 1.0 has not been made. It needs a clean `make signoff` run from a fresh checkout, which has not been attempted.
 
 ## Layout of the repository
 
