@@ -61,7 +61,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Port registers balanced to 550 ps insertion put ``s_grid_tready`` at the pin near 693 ps, against 420 ps.
      - high
      - Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), as the neighbours balance to the same insertion.
-     - sign-off timing (sdc and clocks) on the routed top, not run yet: run T4 stopped before detailed routing
+     - sign-off timing on the routed top: the sdc check passes on run T11, and the clocks check reads 71.6 ps of port skew at SS against 50 ps there (not met)
    * - DR-11
      - One R c + t stage has 7 to 8 full-adder levels, about 1,180 ps with setup, uncertainty and derate.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - 587 um from the clock pin to the farthest grid macro through three gates gives about 760 ps with the platform's clock wire RC.
      - medium
      - Low-threshold clock cells, 260 ps top and 320 ps lane. The builder's trees of runs L4 and T4 missed, so each level now builds its own: the lane's gates beside its pin with balanced trees below them, the top's gates at the clock pin with an H-tree to the lane pins and delay chains for its own sinks (no wide trunk or spine is drawn).
-     - not met: 1,125.9 ps on ``clk`` with 313.8 ps of skew and 1,504.8 ps on ``cfg_clk`` at SS on the routed runs T4 and L4; with the own trees, 620.9 ps, 120.5 ps and 579.0 ps on run L5's routed lane and run T5's placed top (estimate)
+     - not met: with the own trees, 634.5 ps on ``clk`` with 198.7 ps of skew and 538.6 ps on ``cfg_clk`` at SS on the routed runs T11 and L6 (1,125.9 ps, 313.8 ps and 1,504.8 ps on the builder's trees of runs T4 and L4)
    * - R-1
      - Registering ``cfg_phase`` itself as the ``cfg_clk`` gate enable passes the edge one core cycle after the system's clock edge, so AXI4-Lite inputs launched at the system edge are sampled a core cycle late with no setup left, while the SDC assumes aligned edges.
      - high

@@ -3,14 +3,14 @@ Integration notes
 
 The edge validator is delivered as one hard block, ``edge_validator``, of 693.036 by 263.52 um in ASAP7. It holds four copies of the lane partition (``u_lane0`` to ``u_lane3``) and 87 SRAM macros, and it runs from one clock pin at 1.0 GHz at SS. These notes are for the engineers who place it in the accelerator. The ports, registers and formats are specified in the Edge validator interface note, and the floorplan and clocking are derived in the implementation plan.
 
-The block is not signed off (see Sign-off status). Each measured figure below names its run, and the top's figures come from run T10, routed to GDS with the lane of run L6. Every timing, power and drop figure rests on the memories' typical-only views, so all of them are estimates (see Estimates).
+The block is not signed off (see Sign-off status). Each measured figure below names its run. The top's timing and clock figures come from run T11, routed to GDS with the lane of run L6, and its power figures and IR maps from run T10, the same floorplan and grid. Every timing, power and drop figure rests on the memories' typical-only views, so all of them are estimates (see Estimates).
 
 Clocks
 ------
 
 ``clk`` is the only clock pin. Inside, it drives the block's clock gate, the lane and unit gates, and a gate that passes every second edge as ``cfg_clk`` for the AXI4-Lite interface. We measure the insertion from the ``clk`` pin to the clock pin of every flop and memory of both levels, flat, on the final netlists and extracted parasitics, with propagated clocks and without derates. The neighbours balance their own trees to it.
 
-.. list-table:: Insertion (latest sink) and skew delivered by run T10 with run L6's lane
+.. list-table:: Insertion (latest sink) and skew delivered by run T11 with run L6's lane
    :header-rows: 1
 
    * - Clock
@@ -24,16 +24,16 @@ Clocks
      - 1.0 GHz
      - 595 ps
      - 100 ps
-     - 608.5 ps, skew 181.1 ps
-     - 485.8 ps, skew 164.4 ps
-     - 417.7 ps, skew 157.4 ps
+     - 634.5 ps, skew 198.7 ps
+     - 509.1 ps, skew 183.2 ps
+     - 439.0 ps, skew 180.4 ps
    * - ``cfg_clk`` (inside)
      - 500 MHz
      - 715 ps
      - 100 ps
-     - 550.1 ps, skew 30.2 ps
-     - 404.8 ps, skew 23.6 ps
-     - 321.7 ps, skew 20.8 ps
+     - 538.6 ps, skew 39.4 ps
+     - 398.4 ps, skew 28.0 ps
+     - 316.7 ps, skew 23.5 ps
    * - ``scan_clk`` on ``clk``, shift mode
      - 100 MHz
      -
@@ -42,7 +42,7 @@ Clocks
      -
      -
 
-``clk`` misses both budgets in run T10. Its earliest sink at SS is the sine table's clock pin (427.4 ps), and its latest sinks are in lanes 2 and 3, whose clock pins the routed trunk reaches about 34 ps after those of lanes 0 and 1. The tree stage of the same run had met both budgets on placement parasitics, so the miss came with routing.
+``clk`` misses both budgets in run T11. Its earliest sink at SS is the sine table's clock pin (435.8 ps), and its latest sinks are in lanes 2 and 3, whose registers the routed trunk reaches up to 52 ps after those of lanes 0 and 1. The tree stage had met both budgets on placement parasitics, so the miss came with routing. Run T12 adds a trunk buffer above each lane's clock pin for this and is not yet routed.
 
 The Liberty views state the insertion on the ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling, at their own corner and without derates. At the top a lane counts as a sink at its ``clk`` pin, so the top's figures leave out the lane's own insertion, which the lane's views state in the same way. The setup, hold and clock-to-output arcs count from the ``clk`` pin and already contain the insertion, so the chip must time the block with propagated clocks and must not add the insertion again as a latency.
 
@@ -275,7 +275,7 @@ The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only,
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/views/`` from each level's final database. The lane's set serves the four lane instances when the block is read hierarchically. The lane's views were written from run L6. The top's were last written from run T4 and have not yet been written from T10.
+``make views`` writes the views under ``build/views/`` from each level's final database. The lane's set serves the four lane instances when the block is read hierarchically. The lane's views were written from run L6. The top's LEF, Liberty at three corners and SDC of both modes were written from run T11 with the same scripts (``flow/abstract.tcl``, ``flow/sdc_view.tcl`` and its check), run by hand in the run's own build folder rather than by ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ These figures rest on a typical-only memory view or on an abstract, so they are 
 Sign-off status
 ---------------
 
-The block is not signed off. The lane signs off whole in run L6. The top's latest routed run, T10, was signed off in parts and misses, and the next top run carries the RTL fix of the grid loader's gate enable, which T10 was placed without. Each miss stands with its figure in the sign-off pending list.
+The block is not signed off. The lane signs off whole in run L6. The top's latest routed run, T11, was signed off in parts without an ECO, and misses. Each miss stands with its figure in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -344,36 +344,39 @@ The block is not signed off. The lane signs off whole in run L6. The top's lates
    * - lane, whole sign-off
      - L6
      - SIGNOFF PASS, with setup +33.0 ps at SS, hold +8.0 ps at FF and 103.4 mW at TT over the workload's steady span
-   * - top, design, structure, placement, grid, power, parasitics, corners, size, equivalence and RTL match
-     - T10, in parts
-     - pass
-   * - top, setup and hold (sign-off's slack and the own flat timing)
-     - T10 with L6
-     - Setup -171.3 ps at SS on the frame broadcast to lane 0. Hold -53.2 ps at FF in sign-off, mostly from the scan ports to the lane scan pins below them, and -59.9, -38.8 and -57.4 ps at SS, TT and FF in flat timing.
+   * - top, equivalence, RTL match, crossings, structure, size, placement, grid, macros, LVS, power, IR drop, parasitics, corners, SDC, constrained endpoints and exceptions
+     - T11, in parts
+     - pass (IR drop 0.860% on VDD and 0.826% on VSS at 150.6 mW against 1.8%)
+   * - top, setup and hold
+     - T11, in parts
+     - setup -166.0 ps at SS on the frame broadcast to lane 0, hold -24.6 ps at FF (scan ports to the lanes' scan pins first), -35.6 ps at SS, and -63.8 ps at SS in shift mode from ``rst_n``
+   * - top, clocks
+     - T11, in parts
+     - port skew 71.6 ps at SS against 50 ps, and 148 clock pins over the 60 ps slew limit at TT
    * - top, electrical
-     - T10, in parts
-     - 367 pins over the slew limit at SS, worst 715.2 ps against 320 ps, on the frame broadcast
-   * - top, crossings
-     - T10, in parts
-     - 16 crossings from the ``scan_in`` ports to the lanes' ``scan_in`` pins without a written entry
-   * - top, IR drop
-     - T10, in parts
-     - VDD over the limit, VSS not analysed (see Power)
-   * - top, clocks, DRC, LVS, routing, SDC, constrained endpoints, exceptions and levels
-     - T10, in parts
-     - Not finished in the parts that ran. The last whole top run (T4, with run L4's lane) failed clocks, DRC, LVS and levels.
+     - T11, in parts
+     - 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps
+   * - top, gate-level simulation
+     - T11, in parts
+     - the final netlist passes every run, and the synthesized netlist stops on a lane assertion before reset has acted
+   * - top, DRC, routing and levels
+     - T11, in parts
+     - DRC not finished (21 of 378 windows), routing and levels not finished at the time of writing
+   * - flat timing
+     - T11 with L6
+     - setup -307.5 ps at SS on the sphere write data into lane 0, which the lane's views do not show, and hold -37.8 ps at FF
    * - clock insertion and skew
-     - T10 with L6
+     - T11 with L6
      - misses on ``clk`` (see Clocks)
    * - SLVT share, at most 28%
-     - T10 with L6
-     - top 15.7%, lane 10.0%, block 11.9%, pass
+     - T11 with L6
+     - top 15.5%, lane 10.0%, block 11.9%, pass
    * - idle and one-lane power, memory enables
      - T10 with L6
      - pass (see Power)
    * - IR maps
      - L6, T10
-     - the lane's passes, the top's has VDD only (see Power)
-   * - scan shift through every chain
-     - L6, T10
+     - pass (see Power)
+   * - scan shift through every chain, four-state simulation
+     - L6, T11
      - pass
