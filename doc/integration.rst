@@ -170,6 +170,8 @@ When the grid is loaded and no edge is queued, the block gates its own clock and
 
 We take the three power figures at TT on the final netlists and extracted parasitics, with the activity of the testbench's runs on those netlists. Full load comes from the ``workload`` run, and idle and one lane busy from the ``idle_wake`` run.
 
+Run T11 gives the same picture: 61.62 mW of cells at full load, 2.58 mW idle (4.2%) and 14.48 mW with one lane busy (23.5%), with the same memory figures and enables. The table below breaks down run T10's figures.
+
 .. list-table:: Power at TT, run T10 with run L6's lane (estimates)
    :header-rows: 1
 
