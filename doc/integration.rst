@@ -361,9 +361,12 @@ The block is not signed off. The lane signs off whole in run L6. The top's lates
    * - top, gate-level simulation
      - T11, in parts
      - the final netlist passes every run, and the synthesized netlist stops on a lane assertion before reset has acted
-   * - top, DRC, routing and levels
+   * - top, routing
      - T11, in parts
-     - DRC not finished (21 of 378 windows), routing and levels not finished at the time of writing
+     - pass
+   * - top, DRC and levels
+     - T11, in parts
+     - DRC not finished (21 of 378 windows); levels open, since the lane's report of run L6 predates the grid loader change that its bench reads
    * - flat timing
      - T11 with L6
      - setup -307.5 ps at SS on the sphere write data into lane 0, which the lane's views do not show, and hold -37.8 ps at FF

@@ -129,8 +129,27 @@ in the router's markers are routed again, and the cells on each path under the 2
 the endpoint back while the endpoint gains (``repair_setup`` in ``flow/eco.tcl``). The first ECO run on T11's routed
 database, before the setup step existed, was stopped by the kernel's out-of-memory killer in its first detailed route
 (20 GB, beside five sign-off runs), after its first round had placed 870 hold cells and 1,446 changed cells in all.
-The setup step was then run alone on T11's extracted routed database at SS, without routing: the worst path went
-from -166.0 ps to +31.0 ps by sizing its inverter and five buffers. No whole ECO run of the top has finished, so the
+The setup step was then run alone on T11's extracted routed database at SS, without routing or legalization. It
+found 606 endpoints under the 20 ps margin and sized 544 cells in 31 min at one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T11 at SS, extracted
+     - before
+     - after the setup step
+   * - worst setup
+     - -166.0 ps
+     - -59.6 ps
+   * - setup TNS
+     - -7,508.6 ps
+     - -2,160.8 ps
+   * - worst hold
+     - -35.6 ps
+     - -35.6 ps
+
+The worst path of the broadcast went from -166.0 ps to +31.0 ps by sizing its inverter and five buffers. What is
+left sits in the kinematics engine's multiplier columns, which sizing alone moves by a few ps. No whole ECO run of the top has finished, so the
 final database and the sign-off below are T11's without an ECO.
 
 Sign-off of T11, in parallel parts
@@ -160,5 +179,12 @@ session beside the layout runs. Results:
      - fail on the synthesized netlist: from the first random start every run stops at 3 ns on the lane's cancel
        assertion (``lane.sv`` line 222), which is evaluated there before reset has acted; the cause was not traced
        further, and the final netlist passes all eleven runs from every start
+   * - routing
+     - pass (the router's one marker is not among the check's markers)
+   * - levels
+     - open: the lane's sign-off report of run L6 predates the grid loader change, whose file is among the lane
+       bench's inputs; a new whole run of the lane was started at the end of the session
+   * - goals
+     - error in this part only, since the bench figure comes from the function group, which was not run here
    * - drc
      - not finished: 21 of 378 windows in 38 min at three cores, stopped for time
