@@ -234,6 +234,12 @@ The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2
      - 0.408% at 1.25 times
      - 0.75%
    * - own map, top
+     - T11 with L6
+     - 102 mW at full load
+     - 0.899% at 1.25 times (6.30 mV)
+     - 0.873% at 1.25 times (6.11 mV)
+     - 2.25%
+   * - own map, top
      - T10 with L6
      - 102 mW at full load
      - 0.897% at 1.25 times (6.28 mV)
@@ -380,7 +386,7 @@ The block is not signed off. The lane signs off whole in run L6. The top's lates
      - T10 with L6
      - pass (see Power)
    * - IR maps
-     - L6, T10
+     - L6, T11
      - pass (see Power)
    * - scan shift through every chain, four-state simulation
      - L6, T11

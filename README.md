@@ -23,7 +23,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T11 and L6, 634.5 ps on `clk` with 198.7 ps of skew and 538.6 ps on `cfg_clk` (estimates). Sign-off's port skew on T11 is 71.6 ps against 50 | `clock-insertion`, sign-off `clocks` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.2% and 23.5% of 61.62 mW (standard cells at TT on run T11's final netlists and parasitics with run L6's lane, estimate), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T11 and L6 |
-| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.897% and 0.871% on run T10. Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T10, sign-off `ir` |
+| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.899% and 0.873% on run T11 (0.897% and 0.871% on T10). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T11, sign-off `ir` |
 | Layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check, lane routed on M2 to M6, top on M2 to M7, nothing on M8 or M9 | runs L6, T10 |
 | Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T11 |
 | Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
@@ -48,7 +48,7 @@ Closed so far:
 - the lane's whole sign-off (run L6, SIGNOFF PASS),
 - the specification and review table, the reference model, the full-size RTL of both levels, the testbench with full line and branch coverage, and constraints for both modes at both levels,
 - scan insertion and stitching, each level's own clock tree, routing to GDS at both levels, and the top's bump mesh,
-- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation). The SLVT share, the scan shift of every chain and the four-state simulation pass on runs T11 and L6, the power figures on runs T11 and L6, and both IR maps on runs T10 and L6.
+- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation). The SLVT share, the scan shift of every chain and the four-state simulation pass on runs T11 and L6, the power figures and both IR maps on runs T11 and L6.
 
 CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
 
