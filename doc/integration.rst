@@ -370,9 +370,12 @@ The block is not signed off. The lane signs off whole in run L6. The top's lates
    * - top, routing
      - T11, in parts
      - pass
-   * - top, DRC and levels
+   * - top, levels
+     - T11 with L6b
+     - pass, with the lane's whole sign-off repeated on the current RTL (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader
+   * - top, DRC
      - T11, in parts
-     - DRC not finished (21 of 378 windows); levels open, since the lane's report of run L6 predates the grid loader change that its bench reads
+     - not finished (21 of 378 windows)
    * - flat timing
      - T11 with L6
      - setup -307.5 ps at SS on the sphere write data into lane 0, which the lane's views do not show, and hold -37.8 ps at FF

@@ -234,3 +234,15 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - not run
      - ``top_route_11.rst``
+   * - L6b
+     - lane
+     - as L6, with the grid loader change in the block bench that the lane's sign-off runs
+     - whole sign-off of L6's layout again: SIGNOFF PASS, record within 2% of L6
+     - as L6
+     - as L6
+     - as L6
+     - as L6
+     - as L6
+     - 0
+     - 0 in sign-off
+     - ``top_route_11.rst``

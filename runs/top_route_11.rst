@@ -182,8 +182,8 @@ session beside the layout runs. Results:
    * - routing
      - pass (the router's one marker is not among the check's markers)
    * - levels
-     - open: the lane's sign-off report of run L6 predates the grid loader change, whose file is among the lane
-       bench's inputs; a new whole run of the lane was started at the end of the session
+     - pass against run L6b, a whole sign-off of the lane's L6 layout on the current RTL (SIGNOFF PASS, 30 checks,
+       record within 2%), since the grid loader's file is among the lane bench's inputs and L6's report predates it
    * - goals
      - error in this part only, since the bench figure comes from the function group, which was not run here
    * - drc

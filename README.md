@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS). The top's latest routed run, T11, was signed off in parts without an ECO. It passes 18 checks, among them equivalence, routing, LVS and IR drop, and misses on setup (-166.0 ps), hold, port skew, clock slew, signal slew and a gate-level run of the synthesized netlist. Its DRC did not finish. See "Status" below.
+**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6b). The top's latest routed run, T11, was signed off in parts without an ECO. It passes 19 checks, among them equivalence, routing, LVS, IR drop and levels, and misses on setup (-166.0 ps), hold, port skew, clock slew, signal slew and a gate-level run of the synthesized netlist. Its DRC did not finish. See "Status" below.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Open, each with its row in the sign-off pending list:
 - Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The lanes' clock pins came out of routing up to 52 ps apart. Run T12, which puts a trunk buffer above each lane's pin, is routed globally and waits for detailed routing.
 - Electrical. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps.
 - Gate-level simulation of the synthesized top stops on a lane assertion before reset has acted (the final netlist passes), and the top's DRC did not finish on T11 (about two hours of the whole machine).
-- The levels check is open because the lane's sign-off report of run L6 predates the grid loader change, whose file the lane's bench reads. No whole sign-off run of the top has been made on T11.
+- No whole sign-off run of the top has been made on T11. Its levels check passes against run L6b, a whole lane sign-off (SIGNOFF PASS) on the current RTL, since the lane's bench reads the grid loader.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
 The run records of runs T9 and T10 and of runs T11 and T12 give the causes and what was not done.
