@@ -180,8 +180,10 @@ lane-scan-bad: build/lane/6_final.v
 	tclsh tests/cases/scan_cut_chain.tcl build/lane/6_final.v build/lane/scan_chains.txt build/lane/scan_cut.v
 	! HARD_BLOCKS="" scripts/scan_shift build/lane/scan_cut.v build/lane/scan_chains.txt
 
-# The top's stream takes the lane's, and its tree and routing the lane's views at both corners.
+# The top's stream takes the lane's, its placement the lane's slow view, and its tree and routing the views at both
+# corners.
 build/$(top)/6_final.gds: build/lane/6_final.gds
+build/$(top)/4_place.odb: $(call stamps,build/lane/lane_slow.lib)
 build/$(top)/5_1_tree.odb: $(call stamps,build/lane/lane_slow.lib build/lane/lane_fast.lib)
 $(STAMPS)/build/lane/lane.lef.md5: build/lane/lane.lef
 $(STAMPS)/build/lane/lane_slow.lib.md5: build/lane/lane_slow.lib
