@@ -107,7 +107,7 @@ The block registers every port inside, so each port sees at most one cell and a 
      - north, above the lane, x = 156.0 + 173.232k to 162.3 + 173.232k um
      - M5
 
-Every minimum delay is 0. The block's constraints drive each input with a ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The Liberty views are written without those drivers, since the chip's own drivers take their place. The exact pin positions are in the LEF abstract of the delivered run. No pin is on the south edge.
+Every minimum delay is 0. The block's constraints drive each input with a ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The Liberty views are written without those drivers, since the chip's own drivers take their place. Their setup and hold times are single values, so each data input carries a ``max_transition`` of 100 ps. Setup is written at that slew and hold at an ideal edge, which bounds both for any slew within the limit, and the chip must keep its inputs within it. The exact pin positions are in the LEF abstract of the delivered run. No pin is on the south edge.
 
 Resets
 ------
@@ -303,7 +303,7 @@ Hand-off views
    * - timing
      - ``edge_validator_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the same for ``lane``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - ``write_timing_model`` in one session a corner, with propagated clocks and the extracted parasitics and without input drivers. The top's session reads the lane's view of the same corner and leaves out ``cfg_clk``.
+     - ``write_timing_model`` in one session a corner, with propagated clocks and the extracted parasitics and without input drivers, setup at 100 ps of input slew and hold at 0, and a ``max_transition`` of 100 ps added to each data input. The top's session reads the lane's view of the same corner and leaves out ``cfg_clk``.
    * - netlist
      - ``edge_validator.v``, ``lane.v``
      - none

@@ -339,6 +339,34 @@ proc repair_slew {} {
   }
 }
 
+# ELECTRICAL
+# Sizing alone can't mend a long net, such as one into a lane's data inputs, whose views limit the slew. A level that
+# sets eco_repair_design runs the resizer's repair, and every cell that it adds or resizes is placed and routed with
+# the other changes. The resizer buffers nets only on estimated wires (on the extracted ones alone it added 14
+# buffers for 924 nets over the limit on run T11), so it works on placement estimates, and the extraction is read
+# again after it for the nets that it left whole.
+proc repair_electrical {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  estimate_parasitics -placement
+  repair_design -verbose
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(PARASITICS_SPEF)
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      mark_changed $inst
+      incr count
+    }
+  }
+  puts "electrical repair: $count cells added or resized"
+}
+
 # SETUP
 # Placement's repair left long wires behind strings of small buffers, which routing made slower than the global routes
 # had shown (frame broadcast to lane 0 at -166 ps in run T11). On each path under the setup margin, the cells from the
@@ -494,6 +522,9 @@ for {set round 1} {$round <= 2} {incr round} {
     reroute_markers $drc_report
   }
   repair_clock_pins
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_electrical
+  }
   repair_slew
   if {[info exists eco_repair_setup] && $eco_repair_setup} {
     repair_setup

@@ -15,3 +15,7 @@ set eco_reroute_markers 1
 # Run T11's frame broadcast to lane 0 missed setup by 166 ps through five BUFx2 cells that placement's repair left on
 # a 500 um wire; sized up on the routed database, the worst path went to +31 ps.
 set eco_repair_setup 1
+
+# Run T11's top drove its lanes' data inputs with up to 1,422 ps of slew, which the lane views now limit to 100 ps.
+# Its routed database had 924 nets over a limit.
+set eco_repair_design 1
