@@ -308,6 +308,112 @@ proc repair_clock_pins {} {
   }
 }
 
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival at the port registers, and sign-off holds every port register to
+# within 50 ps of it. The tree was balanced on placement estimates, and after routing run T11's two gates of the
+# edge port's data registers (246 registers each) came 60 to 70 ps ahead of the other port registers. A level that
+# names a clock in eco_port_gate_clock puts a buffer ahead of each unit gate whose port registers on that clock are
+# early, one a pass, until every gate's mean is within half a stage of the latest gate's mean before the first pass.
+# That target stays fixed, because a moving one chased the gates that it had padded. The gates that match
+# eco_port_gate_fixed, such as a block gate above the whole tree, are left alone.
+proc gate_above {pin} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+proc port_register_clocks {} {
+  set clock_pins {}
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $sources} continue
+    set port
+  }]
+  # A search leaves the paths of the one before it invalid, so each list is read out before the next.
+  foreach {from to} [list $inputs {} {} [all_outputs]] {
+    set ends {}
+    set bounds [expr {[llength $from] ? [list -from $from] : [list -to $to]}]
+    foreach path [find_timing_paths {*}$bounds -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_property $path startpoint] [get_property $path endpoint]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} continue
+      set pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+      if {[llength $pin] == 1} {
+        dict set clock_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+proc port_gate_means {gates} {
+  set means {}
+  dict for {gate pins} $gates {
+    set total 0.0
+    foreach name $pins {
+      set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    dict set means $gate [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
+proc balance_port_gates {clock fixed} {
+  global eco_clock_leaf_buffer
+  set gates {}
+  foreach name [port_register_clocks] {
+    set pin [get_pins $name]
+    if {$clock ni [lmap each [get_property $pin clocks] {get_full_name $each}]} continue
+    set gate [gate_above $pin]
+    if {$gate eq "" || [string match $fixed [get_full_name $gate]]} continue
+    dict lappend gates [get_full_name $gate] $name
+  }
+
+  # A stage is taken as 25 ps until the first pass has measured it.
+  set stage 25.0
+  set padded {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set means [port_gate_means $gates]
+    if {[dict size $padded]} {
+      set shifts [lmap {gate before} $padded {expr {[dict get $means $gate] - $before}}]
+      set stage [expr {max(10.0, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
+    }
+    if {$pass == 1} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set early [dict filter $means script {gate mean} {expr {$latest - $mean > $stage / 2}}]
+    puts [format "port gates on %s, pass %d: %d gates, latest mean %.1f ps at the start, %d early by more than %.1f ps" \
+      $clock $pass [dict size $means] $latest [dict size $early] [expr {$stage / 2}]]
+    if {![dict size $early]} break
+    dict for {gate mean} $early {
+      set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+      insert_buffer -load_pins $clock_pin -buffer_cell $eco_clock_leaf_buffer -location [pin_location $clock_pin] \
+        -buffer_name eco_port_gate -net_name eco_port_gate_net
+      mark_changed [db_inst [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+      puts [format "  %s: %d port registers at %.1f ps, one buffer more" $gate [llength [dict get $gates $gate]] $mean]
+    }
+    set padded $early
+  }
+}
+
 # SLEW
 # A driver whose loads exceed the library's slew limit, less the margin, is sized up.
 proc repair_slew {} {
@@ -520,6 +626,9 @@ for {set round 1} {$round <= 2} {incr round} {
   lift_memories $drc_report
   if {[info exists eco_reroute_markers] && $eco_reroute_markers} {
     reroute_markers $drc_report
+  }
+  if {$round == 1 && [info exists eco_port_gate_clock]} {
+    balance_port_gates $eco_port_gate_clock $eco_port_gate_fixed
   }
   repair_clock_pins
   if {[info exists eco_repair_design] && $eco_repair_design} {

@@ -19,3 +19,7 @@ set eco_repair_setup 1
 # Run T11's top drove its lanes' data inputs with up to 1,422 ps of slew, which the lane views now limit to 100 ps.
 # Its routed database had 924 nets over a limit.
 set eco_repair_design 1
+
+# Port registers on clk are balanced by their unit gates. The block and configuration gates are above the whole tree.
+set eco_port_gate_clock clk
+set eco_port_gate_fixed u_clock_reset.*
