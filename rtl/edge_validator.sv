@@ -654,8 +654,18 @@ module edge_validator (
     end
   endfunction
 
+  // The checks start after the first core reset, since the records and cancels hold their power-up state
+  // until the reset has passed the synchronizer. Only the checks read the flag, so synthesis removes it.
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_cancel_timing
-    assert property (@(posedge core_clock) disable iff (core_reset)
+    assert property (@(posedge core_clock) disable iff (core_reset || !core_reset_seen)
       !$past(lane_record_valid[l] && lane_record_collided[l] && !collision_below(l), 2)
       || (cancel_valid && cancel_tag == $past(lane_record_tag[l][8:5], 2))
       || (|(($past(cancelled_edges, 1) >> $past(lane_record_tag[l][8:5], 2)) & 16'd1)));

@@ -95,12 +95,23 @@ module grant_queue
 
   assign active = count != '0;
 
+  // CHECKS
+  // The checks start after the first reset, since the count holds its power-up state until then. Only the
+  // checks read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits at issue bound the lookups in flight to the queue's depth.
-  assert property (@(posedge clock) disable iff (reset)
+  assert property (@(posedge clock) disable iff (reset || !reset_seen)
     (int'(count) + int'(push_count) - int'(pop_count)) <= DEPTH);
 
   // The grant takes the older head whenever there is one.
-  assert property (@(posedge clock) disable iff (reset)
+  assert property (@(posedge clock) disable iff (reset || !reset_seen)
     filled == (pop_count != 2'd0));
 
 endmodule

@@ -218,8 +218,19 @@ module lane #(
     .active              (pose_active)
   );
 
+  // CHECKS
+  // The check starts after the lane's first reset, which arrives through the top's synchronizer and lane
+  // reset register. Only the check reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No lookup of a cancelled edge is issued later than one cycle after the registered cancel.
-  assert property (@(posedge lane_clock) disable iff (reset)
+  assert property (@(posedge lane_clock) disable iff (reset || !reset_seen)
     !(issue_valid[0] && issue_mark[0].read && cancelled_edges[slot_tag[issue_mark[0].slot][8:5]]));
 
   // FRAME MEMORIES

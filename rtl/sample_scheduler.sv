@@ -373,7 +373,18 @@ module sample_scheduler (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !stage1_valid || !joint_valid || last_joint);
+  // CHECKS
+  // The check starts after the first core reset, since the stages hold their power-up state until then.
+  // Only the check reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !stage1_valid || !joint_valid || last_joint);
 
   assign idle = !holding && !edge_active && !stage1_valid && !joint_valid && !read_valid && !operand_valid
               && !angle_valid && !pose_valid && !start_valid && !issue_valid && !finish_valid;
