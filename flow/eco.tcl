@@ -415,12 +415,20 @@ proc balance_port_gates {clock fixed} {
 }
 
 # SLEW
-# A driver whose loads exceed the library's slew limit, less the margin, is sized up.
+# A driver whose loads exceed the library's slew limit, less the margin, is sized up. A level with hardened blocks
+# names the cells' limit in eco_slew_limit and leaves the blocks' pins to the electrical repair, because the timer's
+# design-wide limit is the tightest pin's: run T12's first ECO took the lanes' 100 ps for every pin and sized up
+# 5,225 drivers.
 proc repair_slew {} {
   global eco_slew_margin
-  set limit [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin)}]
+  set limit [sta::max_slew_check_limit]
+  if {[info exists ::eco_slew_limit]} {
+    set limit $::eco_slew_limit
+  }
+  set limit [expr {$limit * (1.0 - $eco_slew_margin)}]
   set drivers {}
   foreach pin [get_pins -hierarchical *] {
+    if {[[[db_inst $pin] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $limit} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {[llength $driver] == 1} {

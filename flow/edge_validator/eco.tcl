@@ -4,6 +4,7 @@
 set eco_hold_margin 10
 set eco_setup_margin 20
 set eco_slew_margin 0.1
+set eco_slew_limit 320   ;# ps, the cells' own limit at SS
 set eco_clock_slew_limit 55
 
 # Registers that hang on a branch of the tree get a buffer of this size beside them.
