@@ -341,7 +341,7 @@ These figures rest on a typical-only memory view or on an abstract, so they are 
 Sign-off status
 ---------------
 
-The block is not signed off. The lane signs off whole in run L6. The top's latest routed run, T11, was signed off in parts without an ECO, and misses. Each miss stands with its figure in the sign-off pending list.
+The block is not signed off. The lane signs off whole in run L6, and again on the current RTL in run L6c. The top's latest run signed off in parts, T11, has no ECO and misses. Each miss stands with its figure in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -365,14 +365,14 @@ The block is not signed off. The lane signs off whole in run L6. The top's lates
      - T11, in parts
      - 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps
    * - top, gate-level simulation
-     - T11, in parts
-     - the final netlist passes every run, and the synthesized netlist stops on a lane assertion before reset has acted
+     - T11's netlists with the current RTL
+     - pass, 22 of 22 runs on the synthesized and the final netlist, since every assertion now starts after its module's first reset
    * - top, routing
      - T11, in parts
      - pass
    * - top, levels
      - T11 with L6b
-     - pass, with the lane's whole sign-off repeated on the current RTL (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader
+     - pass, with the lane's whole sign-off repeated on the RTL of the time (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader. On the current RTL the lane's whole sign-off is run L6c (SIGNOFF PASS)
    * - top, DRC
      - T11, in parts
      - not finished (21 of 378 windows)

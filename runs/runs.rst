@@ -225,15 +225,17 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T12
      - top
      - as T11; a trunk buffer above each lane's clock pin; 30 ps setup margin on global routes
-     - clock tree, repair, global route with no overflow; not routed
+     - detailed route (2 h 37 min at 13 threads); the ECO stage's first round (3,171 cells changed) routed, the rest
+       not finished in the session
      - as T11
      - as T11
-     - -54.3 after the tree's repair; -124.3 on the first global route; -77.5 after the second repair and route
+     - -54.3 after the tree's repair; -124.3 on the first global route; -77.5 after the second repair and route;
+       -167.9 routed and extracted, with the lane views' input slew limit
      - -9,008.7 on global routes
-     - +14.6 after the tree's repair (5,686 hold cells); +2.8 on global routes
+     - +14.6 after the tree's repair (5,686 hold cells); +2.8 on global routes; -47.7 at SS and -28.6 at FF routed
      - 0
-     - not run
-     - ``top_route_11.rst``
+     - no router marker
+     - ``top_route_11.rst``, ``top_route_12.rst``
    * - L6b
      - lane
      - as L6, with the grid loader change in the block bench that the lane's sign-off runs
@@ -246,3 +248,27 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 in sign-off
      - ``top_route_11.rst``
+   * - L6c
+     - lane
+     - as L6, with every assertion started after its module's first reset
+     - whole sign-off of L6's layout again: SIGNOFF PASS (30 checks, gatesim 22 of 22)
+     - as L6
+     - as L6
+     - as L6
+     - as L6
+     - as L6
+     - 0
+     - 0 in sign-off
+     - ``top_route_12.rst``
+   * - T13
+     - top
+     - as T12, with the lane views' 100 ps input slew limit seen by placement
+     - global route (at two threads); not routed in detail
+     - as T11
+     - not measured
+     - -10.3 after the tree's repair; -118.1 on the first global route
+     - not measured
+     - -62.1 after the tree's repair (hold repair stopped within its margin); -61.1 on the first global route
+     - not measured
+     - not run
+     - ``top_route_12.rst``

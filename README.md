@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6b). The top's latest routed run, T11, was signed off in parts without an ECO. It passes 19 checks, among them equivalence, routing, LVS, IR drop and levels, and misses on setup (-166.0 ps), hold, port skew, clock slew, signal slew and a gate-level run of the synthesized netlist. Its DRC did not finish. See "Status" below.
+**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6c). The top's latest run signed off in parts, T11, passes 19 checks, among them equivalence, routing, LVS, IR drop and levels, and misses on setup (-166.0 ps), hold, port skew, clock slew and signal slew. Run T12 is routed with no router marker, and its first whole ECO had not finished when this was written. No DRC run of the top has finished. See "Status" below.
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 ## Status
 
-**The design is not signed off.** Only the lane is signed off whole, by run L6 (SIGNOFF PASS with the committed configuration). The top's latest routed run, T10, was signed off in parts and misses, and no whole sign-off run of the top has passed. The integration notes, section Sign-off status, table every check with its run.
+**The design is not signed off.** Only the lane is signed off whole, by run L6 (SIGNOFF PASS with the committed configuration, repeated on the current RTL as runs L6b and L6c). The top's latest run signed off in parts, T11, misses, and no whole sign-off run of the top has passed. The integration notes, section Sign-off status, table every check with its run.
 
-The RTL is frozen at commit `6cbf0df`. A later RTL change names its reason (a report, a review or a failing test) in its commit. The one change since is the grid loader's gate enable (see the open items below).
+The RTL is frozen at commit `6cbf0df`. A later RTL change names its reason (a report, a review or a failing test) in its commit. The changes since are the grid loader's gate enable and the start of every assertion after its module's first reset, which gate-level runs from random starts needed (run record of T12).
 
 Outlines at the 52% utilization target, for the limits:
 
@@ -54,15 +54,15 @@ CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-sta
 
 Open, each with its row in the sign-off pending list:
 
-- Top setup. Run T11 misses by 166.0 ps on the frame broadcast to lane 0, through five small buffers that placement's repair left on a 500 um wire and that routing made slower than the global routes had shown. The top's new ECO stage sizes such paths up on the routed database. In a trial on T11's extracted database it took the broadcast's worst path to +31.0 ps and the top's worst setup to -59.6 ps (TNS from -7.5 to -2.2 ns), but no whole ECO run of the top has finished.
-- Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for these.
-- Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The lanes' clock pins came out of routing up to 52 ps apart. Run T12, which puts a trunk buffer above each lane's pin, is routed globally and waits for detailed routing.
-- Electrical. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps.
-- Gate-level simulation of the synthesized top stops on a lane assertion before reset has acted (the final netlist passes), and the top's DRC did not finish on T11 (about two hours of the whole machine).
-- No whole sign-off run of the top has been made on T11. Its levels check passes against run L6b, a whole lane sign-off (SIGNOFF PASS) on the current RTL, since the lane's bench reads the grid loader.
+- Top setup. Run T11 misses by 166.0 ps on the frame broadcast to lane 0, through five small buffers that placement's repair left on a 500 um wire and that routing made slower than the global routes had shown, and T12 by 167.9 ps before its ECO. The top's ECO stage sizes such paths up on the routed database. Its first whole run, on T12, changed 3,171 cells in its first round, and its detailed route costs about as much as the first one, so it had not finished when this was written.
+- Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for the functional misses (553 delay cells in T12's first round). Shift mode is not yet repaired.
+- Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The port skew comes from the two unit gates of the edge port's data registers, which came out of routing about 70 ps early. The ECO stage now pads such gates, and on T12 it took every port gate to within 12.7 ps of the latest one.
+- Electrical and flat timing. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps, and flat timing misses setup by 307.5 ps on a lane input that the top drove with 1,422 ps of slew. The lane's timing views now state a 100 ps slew limit on each data input, so the top's repair and sign-off see it. Run T13 starts from placement with that limit.
+- The top's DRC has not finished on any run. On T11's 21 windows every marker outside the stock rules lies in the margin that sign-off cuts around its windows and does not count, but 357 windows were not run. One window takes about 141 s of a core.
+- No whole sign-off run of the top has been made. T11's levels check passes against run L6b. The lane's whole sign-off on the current RTL is run L6c (SIGNOFF PASS).
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run records of runs T9 and T10 and of runs T11 and T12 give the causes and what was not done.
+The run records of runs T9 and T10, of runs T11 and T12, and of T12's ECO and run T13 give the causes and what was not done.
 
 Release 1.0 has not been made. It needs a clean `make signoff` run from a fresh checkout, which has not been attempted.
 
