@@ -225,8 +225,8 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T12
      - top
      - as T11; a trunk buffer above each lane's clock pin; 30 ps setup margin on global routes
-     - detailed route (2 h 37 min at 13 threads); the ECO stage's first round (3,171 cells changed) routed, the rest
-       not finished in the session
+     - detailed route (2 h 37 min at 13 threads), final stage and GDS without the ECO; the ECO stage's first round
+       (3,171 cells changed) stopped in its detailed route
      - as T11
      - as T11
      - -54.3 after the tree's repair; -124.3 on the first global route; -77.5 after the second repair and route;
@@ -263,12 +263,14 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
    * - T13
      - top
      - as T12, with the lane views' 100 ps input slew limit seen by placement
-     - global route (at two threads); not routed in detail
+     - global route at two threads: repaired, then stopped by the stage's time limit in the second whole route,
+       which was removing overflow
      - as T11
      - not measured
-     - -10.3 after the tree's repair; -118.1 on the first global route
-     - not measured
-     - -62.1 after the tree's repair (hold repair stopped within its margin); -61.1 on the first global route
-     - not measured
+     - -10.3 after the tree's repair; -118.1 on the first global route; -21.0 after the repair on global routes
+     - -115.6 over the endpoints after the repair on global routes
+     - -62.1 after the tree's repair (hold repair stopped within its margin); -61.1 on the first global route; +15.0
+       after its repair
+     - 0 on the first route; not finished on the second
      - not run
      - ``top_route_12.rst``

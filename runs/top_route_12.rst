@@ -136,6 +136,14 @@ the electrical repair. The second attempt's first round:
    * - in all
      - 3,171 cells changed, 4,961 nets routed again
 
+The round's detailed route reached 80% of its first iteration in 33 min with 25,468 violations and 23.7 GB, about
+what the whole design's first route had (14,870 violations at the end of its first iteration). The changes lie all
+over the strip and the lane pins, so the incremental route works on most of the die. The run was stopped there to
+give the machine to the drc check of T12's routed database, since neither would have finished beside the other
+within the session. The top's ECO therefore has no routed result yet. Its repairs need to become fewer (most of the
+electrical repair and the lane pins' hold cells belong in placement and the tree, as T13 does for the slew), or
+the stage one round.
+
 Run T13
 -------
 
@@ -156,7 +164,13 @@ repair sees the lanes' pins. It ran at two threads beside T12's routing.
      - -10.3 ps, -62.1 ps
    * - first global route
      - -136.5 ps, -26.0 ps (T12 -124.3 ps, -21.1 ps)
-     - -118.1 ps, -61.1 ps
+     - -118.1 ps, -61.1 ps, 0 overflow
+   * - repair on global routes
+     - T11 -16.0 ps at its end
+     - -21.0 ps (366 endpoints left in the repair's count), hold +15.0 ps with 150 cells
+   * - second whole route
+     - T11 -74.4 ps, T12 -77.5 ps, 0 overflow
+     - stopped by the stage's two-hour limit while it removed overflow (at two threads)
 
 The tree's hold repair stopped within its margin (RSZ-0064). The worst path is a scan shift path from a register on
 the middle branch of the core registers to one under a unit gate of the west gate branch, which the tree put 86 ps
@@ -172,11 +186,12 @@ later at FF (304.2 ps against 390.2 ps):
 What was not done
 -----------------
 
-- The ECO's second round, its final extraction, and T12's final database after the ECO had not finished when this
-  was written, so no sign-off figure of T12 after the ECO is given here.
+- The ECO was stopped in its first round's detailed route, so T12 has no database after the ECO and no sign-off
+  figure after it.
 - The top's ECO costs about one full detailed route a round, since its changes touch most of the die. Two rounds
   take longer than a session allows beside the other work, so the stage needs fewer changes or one round.
 - Shift-mode hold from ``rst_n`` and ``cfg_rst_n`` (-63.8 ps on T11) is not repaired: the ECO stage works in
   functional mode only.
-- T13 has not been routed in detail.
+- T13's second whole global route met overflow that T12's did not, and was stopped by the stage's time limit. Its
+  congestion map was not read, and T13 has not been routed in detail.
 - No whole ``make signoff`` from a clean checkout was run.
