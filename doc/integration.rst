@@ -365,7 +365,7 @@ The block is not signed off. The lane signs off whole in run L6, and again on th
      - T11, in parts
      - 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps
    * - top, gate-level simulation
-     - T11's netlists with the current RTL
+     - T11's and T12's netlists with the current RTL
      - pass, 22 of 22 runs on the synthesized and the final netlist, since every assertion now starts after its module's first reset
    * - top, routing
      - T11, in parts
@@ -374,8 +374,8 @@ The block is not signed off. The lane signs off whole in run L6, and again on th
      - T11 with L6b
      - pass, with the lane's whole sign-off repeated on the RTL of the time (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader. On the current RTL the lane's whole sign-off is run L6c (SIGNOFF PASS)
    * - top, DRC
-     - T11, in parts
-     - not finished (21 of 378 windows)
+     - T12 without its ECO
+     - pass on all 378 windows that sign-off draws, markers only in rules that stock blocks break too
    * - flat timing
      - T11 with L6
      - setup -307.5 ps at SS on the sphere write data into lane 0, which the lane's views do not show, and hold -37.8 ps at FF

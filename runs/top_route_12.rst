@@ -183,6 +183,32 @@ later at FF (304.2 ps against 390.2 ps):
     390.2 ^ u_sample_scheduler.operand_joint[0]$_DFF_P_/CLK   under _93491_, west gate branch
     -62.1   slack (VIOLATED)                                 FF
 
+Sign-off of T12 without its ECO
+-------------------------------
+
+T12's routed database went through the final stage and the GDS without the ECO, and sign-off ran in parts on it,
+drc with twelve jobs alone on most of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on T12 without the ECO
+   * - drc
+     - pass on all 378 windows that sign-off draws (a fifth of 1,890) in 65 min: 334,370 markers, all in 17 rules
+       that stock blocks break too, most of them V7.M8.AUX.2 (194,308) in the grid's via arrays. The first
+       finished drc of the top
+   * - lvs, size, structure, placement, grid, macros, equiv, crossings, rtl, corners, parasitics
+     - pass
+   * - gatesim
+     - pass, 22 of 22 runs on the synthesized and the final netlist, with the assertions that start after reset
+   * - slack
+     - setup -167.9 ps at SS on 262 of 14,943 endpoints (``frame_data[115]`` to ``lane_frame_data[115]``, the
+       frame broadcast again); hold -47.7 ps at SS, -29.7 ps at TT and -28.6 ps at FF on 382 endpoints; shift
+       mode -51.4 ps at SS from ``rst_n``
+   * - electrical
+     - the lanes' data pins over their new 100 ps limit (1,455 pins at SS, worst 1,068.6 ps at ``u_lane3/test_mode``)
+
 What was not done
 -----------------
 

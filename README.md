@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6c). The top's latest run signed off in parts, T11, passes 19 checks, among them equivalence, routing, LVS, IR drop and levels, and misses on setup (-166.0 ps), hold, port skew, clock slew and signal slew. Run T12 is routed with no router marker. Its first whole ECO was stopped in its first round, which costs about a full detailed route. No DRC run of the top has finished. See "Status" below.
+**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6c). The top's latest run signed off in parts, T11, passes 19 checks, among them equivalence, routing, LVS, IR drop and levels, and misses on setup (-166.0 ps), hold, port skew, clock slew and signal slew. Run T12 is routed with no router marker, and without an ECO it passes sign-off's DRC, LVS, equivalence and gate-level simulation, and misses on setup (-167.9 ps), hold and slew. Its first whole ECO was stopped in its first round, which costs about a full detailed route. See "Status" below.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Open, each with its row in the sign-off pending list:
 - Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for the functional misses (553 delay cells in T12's first round). Shift mode is not yet repaired.
 - Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The port skew comes from the two unit gates of the edge port's data registers, which came out of routing about 70 ps early. The ECO stage now pads such gates, and on T12 it took every port gate to within 12.7 ps of the latest one.
 - Electrical and flat timing. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps, and flat timing misses setup by 307.5 ps on a lane input that the top drove with 1,422 ps of slew. The lane's timing views now state a 100 ps slew limit on each data input, so the top's repair and sign-off see it. Run T13 started from placement with that limit. Its repair on global routes reached -21.0 ps of setup, and its second whole route was still removing overflow when the stage's time limit stopped it.
-- The top's DRC has not finished on any run. On T11's 21 windows every marker outside the stock rules lies in the margin that sign-off cuts around its windows and does not count, but 357 windows were not run. One window takes about 141 s of a core.
+- DRC passes on T12's routed top without its ECO, on all 378 windows that sign-off draws, with markers only in rules that stock blocks break too (65 min at twelve jobs). The pending row is removed. A layout after an ECO needs the check again.
 - No whole sign-off run of the top has been made. T11's levels check passes against run L6b. The lane's whole sign-off on the current RTL is run L6c (SIGNOFF PASS).
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
