@@ -189,6 +189,9 @@ Sign-off of T12 without its ECO
 T12's routed database went through the final stage and the GDS without the ECO, and sign-off ran in parts on it,
 drc with twelve jobs alone on most of the machine.
 
+.. image:: images/top_route_t12.png
+   :width: 100%
+
 .. list-table::
    :header-rows: 1
 
