@@ -1122,18 +1122,26 @@ module edge_validator_tb;
     axil_write(SPHERE_BASE + 12'(8 * index + 4), {1'b0, 15'(radius), 16'(centre[2])});
   endtask
 
-  // One-sample edge at these angles; the end angles are random, since sample 0 lies at the start.
-  function automatic int send_turned(int angles [7]);
+  // Edge at these angles. A one-sample edge gets random end angles, since sample 0 lies at the start, and a
+  // longer one ends where it starts, so every sample is the same pose.
+  function automatic int send_turned(int angles [7], int count = 1);
+    logic [639:0] entry;
     int index;
     index = placed_next;
     placed_next = (placed_next + 1) % CASES;
     descriptors[SET_PLACED][index] = '0;
     for (int joint = 0; joint < 7; joint++) begin
       descriptors[SET_PLACED][index][16 * joint +: 16] = 16'(angles[joint]);
-      descriptors[SET_PLACED][index][112 + 16 * joint +: 16] = 16'($urandom);
+      descriptors[SET_PLACED][index][112 + 16 * joint +: 16] = count == 1 ? 16'($urandom) : 16'(angles[joint]);
     end
-    descriptors[SET_PLACED][index][245:240] = 6'd1;
-    expected[WORLD_PLACED][index] = placed_entry(angles);
+    descriptors[SET_PLACED][index][245:240] = 6'(count);
+    entry = placed_entry(angles);
+    for (int sample = 1; sample < count; sample++) begin
+      entry[64 + sample] = entry[64];
+      entry[128 + 16 * sample +: 16] = entry[143:128];
+    end
+    entry[101:96] = 6'(count);
+    expected[WORLD_PLACED][index] = entry;
     send(SET_PLACED, index);
     return index;
   endfunction
@@ -1545,6 +1553,8 @@ module edge_validator_tb;
     longint cancelled;
     int leading [7];
     int trailing [7];
+    int ahead_samples [3] = '{1, 2, 4};
+    int leading_samples [3] = '{1, 4, 5};
     setup("config_arm64", GRID_A, WORLD_ARM64);
     first_only = select(WORLD_ARM64, KIND_FIRST_ONLY);
     last_only = select(WORLD_ARM64, KIND_LAST_ONLY);
@@ -1606,7 +1616,7 @@ module edge_validator_tb;
     // first frame. The first edge collides on the first sphere of each link in turn, which moves its cancel
     // four cycles a link, and a collision-free edge follows it 0 to 44 cycles later, so that on some passes
     // its first frame meets the cancel. A lane takes its poses into four slots in turn, so a single edge
-    // ahead of each pair moves the slots on by one more, and the meeting comes round every slot.
+    // ahead of each pair moves the slots on by one more from pass to pass.
     pocket_arm();
     pocket_angles(7, 0, trailing);
     for (int link = 0; link < 7; link++) begin
@@ -1618,6 +1628,26 @@ module edge_validator_tb;
         wait_cycles(delay);
         void'(send_turned(trailing));
         wait_results(2000);
+      end
+    end
+
+    // A trailing edge that waits in a lane behind a pose of the leading edge takes its first frame as soon as
+    // that pose's last frame has passed, whatever the delay. The leading edge's sample count chooses the lane,
+    // since its poses fill lanes 0 to 2 and then lane 0 again. The leading collision moves one sphere a step,
+    // so one step lands its cancel in that cycle. A collision-free edge ahead of each pair gives the lane a
+    // third pose, so four passes a step put the trailing first frame into each of the four slots. Lane 3
+    // takes a pose only under heavier traffic, so the step leaves it out.
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int sphere = 0; sphere < 21; sphere++) begin
+        pocket_angles(sphere / 3, sphere % 3, leading);
+        for (int pass = 0; pass < 4; pass++) begin
+          void'(send_turned(trailing, ahead_samples[lane]));
+          wait_results(2000);
+          void'(send_turned(leading, leading_samples[lane]));
+          wait_cycles(24);
+          void'(send_turned(trailing));
+          wait_results(2000);
+        end
       end
     end
 

@@ -26,7 +26,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.899% and 0.873% on run T11 (0.897% and 0.871% on T10). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T11, sign-off `ir` |
 | Layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check, lane routed on M2 to M6, top on M2 to M7, nothing on M8 or M9 | runs L6, T10 |
 | Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T11 |
-| Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 12 to 14 s in sign-off | sign-off `bench` |
+| Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 14 to 16 s in sign-off | sign-off `bench` |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels, one exclusion | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, lane 29 of 30 and 18 of 20 | sign-off `mutants` |
 
