@@ -210,7 +210,18 @@ drc with twelve jobs alone on most of the machine.
        frame broadcast again); hold -47.7 ps at SS, -29.7 ps at TT and -28.6 ps at FF on 382 endpoints; shift
        mode -51.4 ps at SS from ``rst_n``
    * - electrical
-     - the lanes' data pins over their new 100 ps limit (1,455 pins at SS, worst 1,068.6 ps at ``u_lane3/test_mode``)
+     - the lanes' data pins over their new 100 ps limit (1,454 pins at SS, worst 1,069 ps at ``u_lane3/test_mode``)
+   * - clocks
+     - port skew 66.9 ps at SS (500 of 702 port registers over 50 ps, earliest ``u_edge_ingress.data[64]`` at
+       457.7 ps against a mean of 524.6 ps) and 50.3 ps at TT; 157 clock pins over 60 ps of slew at TT, up to
+       236.9 ps
+   * - routing, levels (against L6c), constrained, sdc
+     - pass
+
+The project's own clock check on T12 with L6's lane (``clock_insertion.tcl``) reads 617.1 ps of insertion on ``clk``
+at SS with 178.9 ps of skew, and ``cfg_clk`` 548.6 ps with 52.6 ps, against 634.5 and 198.7 ps on T11, whose lane
+pins had no trunk buffer above them. Both still miss 595 and 100 ps. The scan shift passes on all four top chains of
+T12's final netlist.
 
 What was not done
 -----------------

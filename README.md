@@ -20,7 +20,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
 | Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T10 |
 | SLVT share | at most 28% | top 15.5%, each lane 10.0%, block 11.9% (run T11 with run L6's lane) | `slvt-share` on runs T11 and L6 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T11 and L6, 634.5 ps on `clk` with 198.7 ps of skew and 538.6 ps on `cfg_clk` (estimates). Sign-off's port skew on T11 is 71.6 ps against 50 | `clock-insertion`, sign-off `clocks` |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T12 (without its ECO) and L6, 617.1 ps on `clk` with 178.9 ps of skew and 548.6 ps on `cfg_clk` (estimates; T11 634.5 and 198.7 ps). Sign-off's port skew is 66.9 ps on T12 against 50 | `clock-insertion`, sign-off `clocks` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.2% and 23.5% of 61.62 mW (standard cells at TT on run T11's final netlists and parasitics with run L6's lane, estimate), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T11 and L6 |
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.899% and 0.873% on run T11 (0.897% and 0.871% on T10). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T11, sign-off `ir` |
