@@ -356,14 +356,14 @@ The block is not signed off. The lane signs off whole in run L6, and again on th
      - T11, in parts
      - pass (IR drop 0.860% on VDD and 0.826% on VSS at 150.6 mW against 1.8%)
    * - top, setup and hold
-     - T11, in parts
-     - setup -166.0 ps at SS on the frame broadcast to lane 0, hold -24.6 ps at FF (scan ports to the lanes' scan pins first), -35.6 ps at SS, and -63.8 ps at SS in shift mode from ``rst_n``
+     - T11, in parts; T12 without its ECO
+     - setup -166.0 ps at SS on the frame broadcast to lane 0, hold -24.6 ps at FF (scan ports to the lanes' scan pins first), -35.6 ps at SS, and -63.8 ps at SS in shift mode from ``rst_n``. T12: setup -167.9 ps, hold -47.7 ps at SS and -28.6 ps at FF, shift mode -51.4 ps
    * - top, clocks
-     - T11, in parts
-     - port skew 71.6 ps at SS against 50 ps, and 148 clock pins over the 60 ps slew limit at TT
+     - T11, in parts; T12 without its ECO
+     - port skew 71.6 ps at SS against 50 ps, and 148 clock pins over the 60 ps slew limit at TT. T12: 66.9 ps and 157 pins
    * - top, electrical
-     - T11, in parts
-     - 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps
+     - T11, in parts; T12 without its ECO
+     - 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps. T12, read against the lane views' new 100 ps limit on their data inputs: 1,454 pins, worst 1,069 ps
    * - top, gate-level simulation
      - T11's and T12's netlists with the current RTL
      - pass, 22 of 22 runs on the synthesized and the final netlist, since every assertion now starts after its module's first reset
