@@ -223,6 +223,11 @@ at SS with 178.9 ps of skew, and ``cfg_clk`` 548.6 ps with 52.6 ps, against 634.
 pins had no trunk buffer above them. Both still miss 595 and 100 ps. The scan shift passes on all four top chains of
 T12's final netlist.
 
+Flat timing of T12 with L6's lane (``flat_timing.tcl``) reads setup -167.9 ps at SS, on the same frame broadcast
+path as the top's own view, with a TNS of -13,718.2 ps against -6,566 ps in the top's view. The sphere write data
+into lane 0 is now at -135.3 ps (-307.5 ps on T11, whose routing of that net differed). Hold reads -47.7 ps at SS,
+-29.7 ps at TT and -33.4 ps at FF. Setup at TT (+74.5 ps) and FF (+159.5 ps) passes.
+
 What was not done
 -----------------
 
