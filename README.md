@@ -12,8 +12,8 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS), top -166.0 ps routed without an ECO, on the frame broadcast to lane 0 (sign-off on run T11) | runs L6, T11 |
-| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off, top -24.6 ps at FF and -35.6 ps at SS in sign-off on run T11, -63.8 ps at SS in shift mode | runs L6, T11 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS), top -166.0 ps (run T11) and -167.9 ps (run T12) routed without an ECO, on the frame broadcast to lane 0, in sign-off | runs L6, T11, T12 |
+| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off, top -24.6 ps at FF and -35.6 ps at SS in sign-off on run T11 (T12 without its ECO -28.6 and -47.7 ps), -63.8 ps at SS in shift mode (T12 -51.4 ps) | runs L6, T11, T12 |
 | Throughput | 16 cycles a pose at one sphere a cycle (lock: at most 16) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
 | Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis, 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
 | Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508 at synthesis, of which 47,580 logic | run T2 |
