@@ -227,9 +227,8 @@ Flat timing of T12 with L6's lane (``flat_timing.tcl``) reads setup -167.9 ps at
 path as the top's own view, with a TNS of -13,718.2 ps against -6,566 ps in the top's view. The sphere write data
 into lane 0 is now at -135.3 ps (-307.5 ps on T11, whose routing of that net differed). Hold reads -47.7 ps at SS,
 -29.7 ps at TT and -33.4 ps at FF. Setup at TT (+74.5 ps) and FF (+159.5 ps) passes. In shift mode hold misses by
-46.9 ps at TT and 41.8 ps at FF, from the resets into their synchronizers. The SLVT share is 17.2% at the top,
-10.0% in a lane and 12.5% over
-the block, against 28%.
+53.8 ps at SS, 46.9 ps at TT and 41.8 ps at FF, from the resets into their synchronizers. The SLVT share is 17.2% at
+the top, 10.0% in a lane and 12.5% over the block, against 28%.
 
 What was not done
 -----------------
