@@ -627,7 +627,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set drc_report $build_dir/6_2_route_drc.rpt
-for {set round 1} {$round <= 2} {incr round} {
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract
   report_state "before round $round"
   global_route -start_incremental

@@ -24,3 +24,7 @@ set eco_repair_design 1
 # Port registers on clk are balanced by their unit gates. The block and configuration gates are above the whole tree.
 set eco_port_gate_clock clk
 set eco_port_gate_fixed u_clock_reset.*
+
+# A round's detailed route takes about as long as the first route of the top (2.5 h at 13 threads, run T12), so
+# the top gets one round and sign-off reads what it leaves.
+set eco_rounds 1
