@@ -118,7 +118,7 @@ build/%/5_1_tree.odb: build/%/4_place_checks.log $(call stamps,flow/cts.tcl cons
 build/lane/5_1_tree.odb: $(call stamps,flow/lane/clock_tree.tcl)
 build/$(top)/5_1_tree.odb: $(call stamps,flow/$(top)/clock_tree.tcl flow/scan_reorder.tcl)
 
-build/%/5_cts.odb: build/%/5_1_tree.odb $(call stamps,flow/cts_repair.tcl)
+build/%/5_cts.odb: build/%/5_1_tree.odb $(call stamps,flow/cts_repair.tcl flow/shift_view.tcl)
 	$(stage_env) $(OPENROAD) flow/cts_repair.tcl > build/$*/5_cts.log
 
 # ROUTING

@@ -1,14 +1,37 @@
+# OpenSTA binds the scenes of define_corners to the mode that exists when the libraries are read, and drops an
+# unnamed mode as soon as another is made, so the functional mode is named first.
+set_mode func
 set ::env(LIB_CORNERS) "SS FF"
 source flow/libraries.tcl
 source flow/$level/settings.tcl
 
 read_db $build_dir/5_1_tree.odb
+
+# SHIFT MODE
+# Hold repair also times shift mode, in which the tester drives the resets as data into the synchronizers' first
+# stages (run T12: -51.4 ps into u_core_reset_sync at SS). The port budgets' sdc.tcl can't measure a clock while
+# another mode has clocks, so shift mode reads a view of its SDC written in a session of its own. The wire RC is kept
+# per scene, so every scene is defined before it is set.
+set ::env(VIEW_ODB) $build_dir/5_1_tree.odb
+set ::env(VIEW_SDC) $build_dir/5_cts_shift.sdc
+exec openroad -exit -no_init -threads $::env(NUM_THREADS) flow/shift_view.tcl > $build_dir/5_cts_shift.log 2>@1
+set_mode shift
+foreach corner $corners {
+  define_scene ${corner}_shift -mode shift -liberty [dict get $liberty_files $corner]
+}
+sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
+
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
+
+# SDC commands go to the mode of the command scene, which set_mode does not change.
+sta::set_cmd_scene [sta::find_scene [lindex $corners 0]_shift]
+read_sdc $::env(VIEW_SDC)
+sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -35,21 +35,26 @@ foreach corner $corners {
   if {[llength $corners] > 1} {
     set corner_args [list -corner $corner]
   }
+  set files {}
   foreach flavour {LVT RVT SLVT} {
     foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
       lassign [split $group _] name date
-      read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_${name}_${flavour}_${corner}_nldm_$date.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${name}_${flavour}_${corner}_nldm_$date.lib.gz
     }
-    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
 
   # The memories have one typical view, which stands for every corner.
   foreach macro $::env(MACROS) {
-    read_liberty {*}$corner_args $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
   }
   foreach block $::env(HARD_BLOCKS) {
-    read_liberty {*}$corner_args build/$block/${block}_[dict get $view_names $corner].lib
+    lappend files build/$block/${block}_[dict get $view_names $corner].lib
   }
+  foreach file $files {
+    read_liberty {*}$corner_args $file
+  }
+  dict set liberty_files $corner $files
 }
 
 # CELL CHOICES
