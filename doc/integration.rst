@@ -170,7 +170,7 @@ When the grid is loaded and no edge is queued, the block gates its own clock and
 
 We take the three power figures at TT on the final netlists and extracted parasitics, with the activity of the testbench's runs on those netlists. Full load comes from the ``workload`` run, and idle and one lane busy from the ``idle_wake`` run.
 
-Run T11 gives the same picture: 61.62 mW of cells at full load, 2.58 mW idle (4.2%) and 14.48 mW with one lane busy (23.5%), with the same memory figures and enables. The table below breaks down run T10's figures.
+Runs T11 and T12 give the same picture. T11 reads 61.62 mW of cells at full load, 2.58 mW idle (4.2%) and 14.48 mW with one lane busy (23.5%). T12, without its ECO, reads 61.87 mW, 2.64 mW (4.3%) and 14.61 mW (23.6%). Both have the same memory figures and enables. The table below breaks down run T10's figures.
 
 .. list-table:: Power at TT, run T10 with run L6's lane (estimates)
    :header-rows: 1
@@ -240,6 +240,12 @@ The static IR-drop budget of 3% at 1.25 times full-load power is shared out as 2
      - 0.873% at 1.25 times (6.11 mV)
      - 2.25%
    * - own map, top
+     - T12 without its ECO, with L6
+     - 102.7 mW at full load
+     - 0.900% at 1.25 times (6.30 mV)
+     - 0.874% at 1.25 times (6.12 mV)
+     - 2.25%
+   * - own map, top
      - T10 with L6
      - 102 mW at full load
      - 0.897% at 1.25 times (6.28 mV)
@@ -265,15 +271,15 @@ Before each lane counted at the specification's full load, sign-off's top analys
 
    Drop on VDD at M1 in run L6's lane at full load, from the lane's own map. The worst point is at the supply pin of a frame memory in the east channel.
 
-.. figure:: ../runs/images/ir_top_vdd_t10.png
+.. figure:: ../runs/images/ir_top_vdd_t12.png
    :width: 90%
 
-   Drop on VDD at M1 in run T10's top at full load, from the top's own map, with the lanes drawn as blocks. The worst point is at the sine table's supply pin at the east end of the strip.
+   Drop on VDD at M1 in run T12's top (without its ECO) at full load, from the top's own map, with the lanes drawn as blocks. The worst point is at the sine table's supply pin at the east end of the strip, as on T10.
 
-.. figure:: ../runs/images/ir_top_vss_t10.png
+.. figure:: ../runs/images/ir_top_vss_t12.png
    :width: 90%
 
-   Drop on VSS at M1 in run T10's top at full load, from the top's own map.
+   Drop on VSS at M1 in run T12's top at full load, from the top's own map. The worst point is at the tree's feed buffer of the east memories.
 
 Layers and keep-outs
 --------------------

@@ -274,3 +274,17 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0 on the first route; not finished on the second
      - not run
      - ``top_route_12.rst``
+   * - T14
+     - top
+     - as T13, with the tree's repair in both modes (functional and shift)
+     - global route at two threads, with its repair and a second whole route (1 h 14 min); not routed in detail
+     - as T11
+     - not measured
+     - -10.3 after the tree's repair; -81.2 on the first global route; -28.8 after the repair; -106.8 after the second
+       whole route (frame broadcast to lane 0)
+     - -4,188.7 after the second whole route
+     - -62.1 after the tree's repair (functional; shift mode +42.7 at SS, +15.4 at FF); +15.0 after the repair on
+       global routes; +0.4 after the second whole route
+     - 0
+     - not run
+     - ``top_eco_12.rst``

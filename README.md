@@ -22,8 +22,8 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | SLVT share | at most 28% | top 15.5%, each lane 10.0%, block 11.9% (run T11 with run L6's lane) | `slvt-share` on runs T11 and L6 |
 | Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T12 (without its ECO) and L6, 617.1 ps on `clk` with 178.9 ps of skew and 548.6 ps on `cfg_clk` (estimates; T11 634.5 and 198.7 ps). Sign-off's port skew is 66.9 ps on T12 against 50 | `clock-insertion`, sign-off `clocks` |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
-| Idle and one-lane power | 15% and 40% of full load | 4.2% and 23.5% of 61.62 mW (standard cells at TT on run T11's final netlists and parasitics with run L6's lane, estimate), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T11 and L6 |
-| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.899% and 0.873% on run T11 (0.897% and 0.871% on T10). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T11, sign-off `ir` |
+| Idle and one-lane power | 15% and 40% of full load | 4.3% and 23.6% of 61.87 mW (standard cells at TT on run T12's final netlists and parasitics without its ECO, with run L6's lane, estimate; T11 4.2% and 23.5% of 61.62 mW), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T12 and L6 |
+| Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.900% and 0.874% on run T12 without its ECO (0.899% and 0.873% on T11). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.826% at 150.6 mW on run T11 with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T12, sign-off `ir` on L6 and T11 |
 | Layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow and held by the floorplan check, lane routed on M2 to M6, top on M2 to M7, nothing on M8 or M9 | runs L6, T10 |
 | Scan | full scan, 20 chains | every flop a scan flop, 4 chains in each lane and 4 at the top, all shifting on the final netlists | `scan_shift` on runs L6 and T11 |
 | Testbench | self-checking, 12 runs at most, 40 s | 11 runs, all pass, 14 to 16 s in sign-off | sign-off `bench` |
@@ -55,16 +55,16 @@ CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-sta
 Open, each with its row in the sign-off pending list:
 
 - Top setup. Run T11 misses by 166.0 ps on the frame broadcast to lane 0, through five small buffers that placement's repair left on a 500 um wire and that routing made slower than the global routes had shown, and T12 by 167.9 ps before its ECO. The top's ECO stage sizes such paths up on the routed database. Its first whole run, on T12, changed 3,171 cells in its first round, whose detailed route costs about as much as the first one, and it was stopped there to give the machine to T12's DRC.
-- Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for the functional misses (553 delay cells in T12's first round). Shift mode is not yet repaired.
+- Top hold. T11 misses by 24.6 ps at FF, most from the scan ports to the lanes' scan pins, and by 63.8 ps at SS in shift mode from `rst_n`. The ECO stage's hold step is meant for the functional misses (553 delay cells in T12's first round). The tree's repair now works in both modes at once, and on run T14 it took shift hold at the reset synchronizers from -55.9 to +127.5 ps at SS with five cells, leaving functional timing as it was. T14 is not yet routed, and the later repair stages still work in the functional mode alone.
 - Top clocks. The flat insertion and skew on `clk` miss on T11 (see the table), and sign-off reads 71.6 ps of port skew against 50 ps and 148 clock pins over the 60 ps slew limit at TT. The port skew comes from the two unit gates of the edge port's data registers, which came out of routing about 70 ps early. The ECO stage now pads such gates, and on T12 it took every port gate to within 12.7 ps of the latest one.
 - Electrical and flat timing. T11 has 273 pins over the slew limit at SS, worst 583.4 ps against 320 ps, and flat timing misses setup by 307.5 ps on a lane input that the top drove with 1,422 ps of slew. The lane's timing views now state a 100 ps slew limit on each data input, so the top's repair and sign-off see it. Run T13 started from placement with that limit. Its repair on global routes reached -21.0 ps of setup, and its second whole route was still removing overflow when the stage's time limit stopped it.
 - DRC passes on T12's routed top without its ECO, on all 378 windows that sign-off draws, with markers only in rules that stock blocks break too (65 min at twelve jobs). The pending row is removed. A layout after an ECO needs the check again.
 - No whole sign-off run of the top has been made. T11's levels check passes against run L6b. The lane's whole sign-off on the current RTL is run L6c (SIGNOFF PASS).
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run records of runs T9 and T10, of runs T11 and T12, and of T12's ECO and run T13 give the causes and what was not done.
+The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, and of T12's one-round ECO and run T14 give the causes and what was not done.
 
-Release 1.0 has not been made. It needs a clean `make signoff` run from a fresh checkout, which has not been attempted.
+Release 1.0 has not been made. It needs a clean `make signoff` run from a fresh checkout, which has not been attempted. The stage times of the latest runs add up to about 14 hours, against the six that a session leaves, mostly in the top's two whole detailed routes (record of T12's one-round ECO).
 
 ## Layout of the repository
 
