@@ -256,7 +256,7 @@ The runs, selected with ``+test`` and ``+seed``:
 
 - ``workload``: a sustained batch of collision-free edges with a 64-sphere planar arm whose pairs never share a grid macro. It prints ``FIGURE cycles_per_pose`` and is the power workload, with idle and one-lane windows in ``idle_wake``.
 - ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose``.
-- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, meets that frame with the cancel in every pose slot of lanes 0 to 2, and runs two edges in two lanes until they collide in the same cycle.
+- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, meets that frame with the cancel in every pose slot of every lane, and runs two edges in two lanes until they collide in the same cycle.
 - ``model128``: 128 spheres with odd link counts.
 - ``enable``: held edges before ENABLE, every register and strobe, STATUS and the MODEL_ERROR boundary.
 - ``idle_wake``: an edge, a grid beat and a register write after a long idle.
@@ -275,7 +275,7 @@ Sign-off's mutant check (one draw of 30 mutants over all modules and 20 in contr
 
 The lane's draw left six survivors on the testbench of run L5's sign-off. We traced each over all eleven runs, comparing every output of the lane and of the block with the unmutated design in every cycle. Two of them can show at the ports and now have tests:
 
-- A cancel compare of one pose slot with bit 0 of the cancel tag stuck at 1 (``pose_control``) cancels a pose of another edge, when that edge's tag differs from the cancelled one in bit 0 alone and its first frame reaches the slot in the cycle of the cancel. The pose then returns no clearance, so a one-sample edge reports no collision and 32767. The random traffic of ``backpressure`` met this case, and it only changed which colliding sample of an edge was reported, which is still a correct result. The cancel sweep of ``collisions`` meets it in three of the four slots of lane 0, which left slot 2 to ``backpressure``. A later step of ``collisions`` therefore queues the next edge in a lane behind a pose of the colliding edge, so that its first frame follows that pose's last frame at a fixed distance, and moves the collision one sphere at a time until the cancel lands in that cycle. Four passes at each sphere put the frame into each slot, in lanes 0, 1 and 2. With slot 2 mutated, the step fails on its first meeting in that slot of lane 0. Lane 3 takes a pose only under heavier traffic, in which the step cannot time the next edge, so no directed test reaches its slots.
+- A cancel compare of one pose slot with bit 0 of the cancel tag stuck at 1 (``pose_control``) cancels a pose of another edge, when that edge's tag differs from the cancelled one in bit 0 alone and its first frame reaches the slot in the cycle of the cancel. The pose then returns no clearance, so a one-sample edge reports no collision and 32767. The random traffic of ``backpressure`` met this case, and it only changed which colliding sample of an edge was reported, which is still a correct result. The cancel sweep of ``collisions`` meets it in three of the four slots of lane 0, which left slot 2 to ``backpressure``. A later step of ``collisions`` therefore queues the next edge in a lane behind a pose of the colliding edge, so that its first frame follows that pose's last frame at a fixed distance, and moves the collision one sphere at a time until the cancel lands in that cycle. Four passes at each sphere put the frame into each slot, in lanes 0, 1 and 2. With slot 2 mutated, the step fails on its first meeting in that slot of lane 0. Lane 3 takes a pose only while lanes 0 to 2 have no credit or wait for the engine. The last step of ``collisions`` therefore puts 107 more spheres at the origin of link 6, so that every pose takes 128 cycles in its lane, and sends twelve one-sample edges ten cycles apart, the last of them 24 cycles later. They hold every credit of lanes 0 to 2 while the leading and the trailing edge, with tags 12 and 13, both go to lane 3. A seven-sample edge ahead of the third pass gives lane 3 a third pose, so the cancel from the first sphere of link 2 meets the trailing first frame in each of lane 3's four slots. With any one of those slots mutated, the step fails on its meeting there. The steps rest on timing margins that the testbench cannot see from the ports (the wait before the twelfth edge works from 18 to 40 cycles), and they reach bit 0 of the tag stuck at 1 only, since the next edge always takes the cancelled tag plus one.
 - Two partial-product bits of the transform (``lane_pkg``, rows z and x) add a small error to one row's sum R c. The centre moves by 1 LU only where the sum lies that close to a rounding boundary, and the result moves only where that sphere sets it. In the earlier runs they changed five pose records and a few running minima on the lane's ports, and never an edge's result. The rounding-boundary poses of ``special`` put each row's sum on the boundary and one below it, and fail on both mutants.
 
 No port of the block shows the other three:

@@ -217,4 +217,3 @@ What was not done
   margins that the tree repair gives. T14 was not routed in detail.
 - T13's congestion behind its slow second global route was not read; T14 repeats the stage.
 - The top's port skew, clock pin slew, flat insertion and skew, and the lanes' input slew are open as before.
-- Lane 3's pose slots are still reached by no directed cancel test.

@@ -1555,6 +1555,7 @@ module edge_validator_tb;
     int trailing [7];
     int ahead_samples [3] = '{1, 2, 4};
     int leading_samples [3] = '{1, 4, 5};
+    int axis_centre [3] = '{0, 0, 0};
     setup("config_arm64", GRID_A, WORLD_ARM64);
     first_only = select(WORLD_ARM64, KIND_FIRST_ONLY);
     last_only = select(WORLD_ARM64, KIND_LAST_ONLY);
@@ -1636,7 +1637,7 @@ module edge_validator_tb;
     // since its poses fill lanes 0 to 2 and then lane 0 again. The leading collision moves one sphere a step,
     // so one step lands its cancel in that cycle. A collision-free edge ahead of each pair gives the lane a
     // third pose, so four passes a step put the trailing first frame into each of the four slots. Lane 3
-    // takes a pose only under heavier traffic, so the step leaves it out.
+    // takes a pose only under heavier traffic, which the last step of the run makes.
     for (int lane = 0; lane < 3; lane++) begin
       for (int sphere = 0; sphere < 21; sphere++) begin
         pocket_angles(sphere / 3, sphere % 3, leading);
@@ -1668,6 +1669,38 @@ module edge_validator_tb;
           wait_cycles(121);
         end
         result_hold = 0;
+        wait_results(2000);
+      end
+    end
+
+    // The same meeting in lane 3, which takes a pose only while lanes 0 to 2 have no credit or wait for the
+    // engine. Extra spheres at the origin of the last link make every pose take 128 cycles in its lane, so twelve
+    // one-sample edges hold every credit of lanes 0 to 2 until the leading and the trailing edge have both gone to
+    // lane 3, the trailing one behind the leading pose. The last of the twelve waits 24 cycles more, so that it
+    // finds lane 2 ready instead of still waiting for the engine. They also hold tags 0 to 11, so the leading and
+    // trailing edges take 12 and 13. Each pass gives lane 3 two poses, so a seven-sample edge ahead of the third
+    // pass gives it one more, and four passes a step put the trailing first frame into each of its slots. The
+    // cancel meets that frame from the first sphere of link 2, and the collision moves over links 1 to 3.
+    arm_count[6] = 110;
+    axil_write(LINK_SPHERES_6, arm_count[6]);
+    for (int sphere = 21; sphere < 128; sphere++)
+      write_model_sphere(sphere, axis_centre, POCKET_RADIUS);
+    world_transition(1 << WORLD_PLACED, cycle);
+    pocket_angles(7, 0, trailing);
+    for (int sphere = 3; sphere < 12; sphere++) begin
+      pocket_angles(sphere / 3, sphere % 3, leading);
+      for (int pass = 0; pass < 4; pass++) begin
+        if (pass == 2) begin
+          void'(send_turned(trailing, 7));
+          wait_results(2000);
+        end
+        for (int filler = 0; filler < 12; filler++) begin
+          void'(send_turned(trailing));
+          if (filler < 11)
+            wait_cycles(filler == 10 ? 24 : 10);
+        end
+        void'(send_turned(leading));
+        void'(send_turned(trailing));
         wait_results(2000);
       end
     end
