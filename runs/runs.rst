@@ -274,6 +274,18 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0 on the first route; not finished on the second
      - not run
      - ``top_route_12.rst``
+   * - T12, one-round ECO
+     - top
+     - as T12; the ECO stage with one round
+     - ECO (3,171 cells changed, 4,961 nets, detailed route 2 h 35 min at 11 threads) and final stage; no sign-off
+     - as T12, with 3,171 cells changed
+     - as T11
+     - -309.2 at SS in the ECO's report after the round (-167.9 before), register-to-register +7.9 in a probe
+     - not measured
+     - -128.2 at SS, -136.7 at FF in the ECO's report (144 endpoints, 386 before)
+     - 0
+     - 2 router markers (M2 spacing, VSS to a clock net)
+     - ``top_eco_12.rst``
    * - T14
      - top
      - as T13, with the tree's repair in both modes (functional and shift)

@@ -21,8 +21,42 @@ A round therefore costs about as long as the first route (2 h 30 min at 13 threa
 session beside the final stage and sign-off. The number of rounds is now a setting (``eco_rounds``, two by default),
 and the top takes one. Sign-off reads what the round leaves.
 
-The ECO ran again on T12's routed database with one round. Its detailed route was still running when this part of
-the record was written; its results follow below once the stage ends.
+The round made the same changes as the stopped attempt: 12 buffers above early port gates, 1,787 cells of electrical
+repair, 341 slew sizings, 276 setup sizings and 553 hold cells, 3,171 cells changed and 4,961 nets routed again.
+Its detailed route took 2 h 35 min at 11 threads (iteration 0: 32,901 violations in 51 min, iteration 1: 1,782 in
+49 min) and left two M2 spacing markers between VSS and the clock net ``clknet_0__48280_`` at (295.2, 230.0) um.
+The stage's own report, on its extraction after the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO report
+     - before the round
+     - after the round
+   * - setup at SS, TT, FF
+     - -167.9, +127.4, +211.7 ps
+     - -309.2, +35.3, +205.3 ps
+   * - hold at SS, TT, FF
+     - -47.7, -29.7, -28.6 ps
+     - -128.2, -126.7, -136.7 ps
+   * - hold endpoints below 0
+     - 386
+     - 144
+   * - pins over their slew limit
+     - 1,454
+     - 215
+   * - clock pins over 55 ps of slew at SS, worst
+     - 406, 245.3 ps
+     - 224, 288.5 ps
+
+The round cleared most slew pins and hold endpoints, and made the worst setup and hold much worse. A probe on the
+database after the round, with the same extraction, reads register-to-register setup on ``clk`` met at SS (+7.9 ps,
+``u_sample_scheduler.read_valid`` to ``link_spheres[24]``), so the frame broadcast was repaired, and the misses on
+port paths: the result port's ``m_result_tvalid``, scan ports into and out of the lanes, and the AXI4-Lite inputs at
+FF. The probe read the SDC before the parasitics, and the port budgets measure the mean clock arrival when they are
+read, so its port figures are not exact. One possible cause, not checked, is the port-gate padding, which moved the early port registers later on routes
+that the round then replaced, while the reference of the budgets stayed where it was. This was not traced further, and sign-off did not run on the result. T12 without its ECO stays
+the best routed top.
 
 Lost runs
 ---------
@@ -212,7 +246,8 @@ until the top's ECO stops rerouting the whole die, or placement and the tree lea
 What was not done
 -----------------
 
-- No sign-off ran on T12 after its ECO; its figures are the ECO stage's own, on its extraction.
+- No sign-off ran on T12 after its ECO; its figures are the ECO stage's own, on its extraction, and a probe's.
+- The port-path misses after the ECO were not traced to their cause.
 - The global route stage and the ECO stage still repair in the functional mode alone, so routing can undo the shift
   margins that the tree repair gives. T14 was not routed in detail.
 - T13's congestion behind its slow second global route was not read; T14 repeats the stage.
