@@ -54,9 +54,10 @@ database after the round, with the same extraction, reads register-to-register s
 ``u_sample_scheduler.read_valid`` to ``link_spheres[24]``), so the frame broadcast was repaired, and the misses on
 port paths: the result port's ``m_result_tvalid``, scan ports into and out of the lanes, and the AXI4-Lite inputs at
 FF. The probe read the SDC before the parasitics, and the port budgets measure the mean clock arrival when they are
-read, so its port figures are not exact. One possible cause, not checked, is the port-gate padding, which moved the early port registers later on routes
-that the round then replaced, while the reference of the budgets stayed where it was. This was not traced further, and sign-off did not run on the result. T12 without its ECO stays
-the best routed top.
+read, so its port figures are not exact. One possible cause, not checked, is the port-gate padding, which moved the
+early port registers later on routes that the round then replaced, while the reference of the budgets stayed where
+it was. This was not traced further, and sign-off did not run on the result. T12 without its ECO stays the best
+routed top.
 
 Lost runs
 ---------
@@ -208,7 +209,7 @@ feed buffer of the tree (646.2, 259.7 um), both at the east end of the strip.
    :width: 90%
 
 Time of a clean ``make signoff``
--------------------------------
+--------------------------------
 
 A clean ``make signoff`` has not been run. The stage times of the latest runs, each at the thread count it had, add
 up to about 14 hours, against the six that a session leaves:
