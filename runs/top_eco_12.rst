@@ -65,8 +65,8 @@ Lost runs
 In this session the disk filled while the ECO's first attempt was in the second iteration of its detailed route
 (1 h 25 min in), T13's second global route was in its setup repair (1 h 55 min in), and T14's tree repair had run
 45 minutes. The power script's drop maps failed to write their pictures at the same time (``libpng error: Write
-Error``). The shell that had started the runs was then restarted, which ended all three. Old run folders were
-removed, and the ECO and T14 were started again at 15:59 and 16:00. T13's global route was not started again, since
+Error``). The shell that had started the runs was then restarted, and none of the three was running afterwards. Old run folders were
+removed, and the ECO and T14 were started again at about 16:00. T13's global route was not started again, since
 T14 repeats it with the shift-mode repair. The drop maps were run again and passed.
 
 Hold in both modes
@@ -232,7 +232,7 @@ up to about 14 hours, against the six that a session leaves:
      - 2 h 30 min at 13 threads
    * - ECO (one round)
      - 1 h 20 min
-     - about 2 h 50 min at 11 threads, most of it a second whole detailed route
+     - 3 h 5 min at 11 threads, of which 2 h 35 min is a second whole detailed route
    * - final stage, GDS and views
      - 20 min
      - 15 min
