@@ -59,6 +59,12 @@ early port registers later on routes that the round then replaced, while the ref
 it was. This was not traced further, and sign-off did not run on the result. T12 without its ECO stays the best
 routed top.
 
+The final stage and the GDS ran on the result (final stage's report: setup -309.2 ps, hold -115.0 ps, TNS
+-33,450.7 ps at SS).
+
+.. image:: images/top_eco_t12.png
+   :width: 100%
+
 Lost runs
 ---------
 
