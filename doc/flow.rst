@@ -366,15 +366,19 @@ Global routing runs ``pin_access`` and then ``global_route`` with 50 congestion 
 ECO
 ~~~
 
-A level with ``flow/LEVEL/eco.tcl`` repairs its routed database in an ECO stage, ``flow/eco.tcl``, which writes ``6_3_eco.odb``. The level's file holds the stage's margins. The lane has one, and the top does not yet. The stage finds its work by query on the routed and extracted database, so it serves a rebuilt database as well, and on a clean one it finds nothing and writes the database unchanged.
+A level with ``flow/LEVEL/eco.tcl`` repairs its routed database in an ECO stage, ``flow/eco.tcl``, which writes ``6_3_eco.odb``. The level's file holds the stage's margins and switches. The stage finds its work by query on the routed and extracted database, so it serves a rebuilt database as well, and on a clean one it finds nothing and writes the database unchanged.
 
-The stage runs at most two rounds. Each extracts the database, reports setup and hold, slew and clock pin slew at every corner, and repairs:
+The lane runs two rounds and the top one, since each round's detailed route walks the whole die (2 h 35 min on run T12). Each round extracts the database, reports setup and hold, slew and clock pin slew at every corner, and repairs:
 
 - Memory stacks. The router's report names a net and an instance in each spacing marker. Where the net is on a memory that stands on the named one, the marker is that memory's lowest pin, 48 nm above the lower memory's obstruction, which the ASAP7 technology holds to the 72 nm wide-metal spacing (``USEMINSPACING OBS OFF``). No route to the pin can clear it, so the upper memory and every memory stacked on it rise by one track of the pin's layer, and their supply vias rise with them. In the lane, each column's second, third and fourth memories rise by 48, 96 and 144 nm.
+- Router markers (top, ``eco_reroute_markers``). Every signal net that a marker of the last detailed route names loses its wires and is routed again.
+- Port gates (top, ``eco_port_gate_clock``). Sign-off holds every port register within 50 ps of the mean arrival over all registers of the clock, each taken midway between its early and late arrival. The stage measures them the same way, with the port budget helper that the SDC sources, and puts a ``BUFx4`` ahead of each unit gate whose earliest port register lies more than 38 ps below the mean at any corner, one a pass, while its latest stays inside that window. On run T19 the edge port's two gates (492 registers) sat 57.4 ps below the mean at SS. The stage used to pad every port gate to the latest one's mean, which on run T17 slowed the grid loader's gate and cost its data into lane 3 setup.
 - Clock pins over 55 ps at the slowest corner. Registers on a branch of the tree get a ``BUFx4`` of their own, a leaf buffer more than 30 um from its sinks moves to their middle, and any other driver is sized up until its sinks are under the limit.
   The top, with its single round, only sizes drivers (``eco_clock_sizing_only``). A new or moved clock cell has no extraction until its round is routed, so the round's own repairs cannot see what it does to skew. On run T12 a leaf buffer moved 138 um, and its registers' clock came 206 ps later once routed, which made the round's worst hold miss.
+- Slew, capacitance and fanout (top, ``eco_repair_design``), by the resizer's ``repair_design`` on placement estimates, since on extracted wires alone it buffers almost nothing.
 - Slew over 90% of the library's limit, by sizing up the driver.
-- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps.
+- Setup under 20 ps (top, ``eco_repair_setup``). The cells of each such path are sized up a step at a time from the endpoint back while the endpoint gains.
+- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps. The top holds the lanes' data inputs to 20 ps and allows two cells in line there, since the lanes' views read hold at their inputs about 10 ps better than flat timing (run T19 at FF: lane 0's frame data at -22.7 ps in sign-off and in the stage, -33.2 ps flat).
 
 The changed cells are then placed with every other cell locked, every net on a changed cell or a risen memory loses its wires, and the incremental global route gives them guides. The router keeps every net that has its wires in its first three passes and routes the others, but it visits the whole lane in each pass, so a round takes about as long as a routing run. The second round works on the first one's routed and extracted result. Extraction runs on a copy of the database in a session of its own (``flow/parasitics.tcl``), since ``extract_parasitics`` rewrites the wires in a form that the router then reads as broken (62,132 markers on the unchanged routed lane against 148).
 

@@ -311,13 +311,14 @@ proc repair_clock_pins {} {
 }
 
 # PORT REGISTERS
-# The port budgets count from the mean clock arrival at the port registers, and sign-off holds every port register to
-# within 50 ps of it. The tree was balanced on placement estimates, and after routing run T11's two gates of the
-# edge port's data registers (246 registers each) came 60 to 70 ps ahead of the other port registers. A level that
-# names a clock in eco_port_gate_clock puts a buffer ahead of each unit gate whose port registers on that clock are
-# early, one a pass, until every gate's mean is within half a stage of the latest gate's mean before the first pass.
-# That target stays fixed, because a moving one chased the gates that it had padded. The gates that match
-# eco_port_gate_fixed, such as a block gate above the whole tree, are left alone.
+# The port budgets count from the mean clock arrival over every register of the clock, and sign-off holds each port
+# register to a window around it. Both take a register's arrival midway between early and late, at each corner, as
+# the SDC's port budget helper measures it. A level that names a clock in eco_port_gate_clock puts a buffer ahead of
+# each unit gate whose earliest port register lies further below the mean than eco_port_gate_window, at any corner,
+# one a pass, as long as its latest one stays inside the window. Run T19's edge port gates (492 registers) sat
+# 57.4 ps below the mean at SS. An earlier version padded every gate to the latest one's mean and, on run T17, slowed
+# the grid loader's gate, whose data into lane 3 then missed setup. The gates that match eco_port_gate_fixed, such as a
+# block gate above the whole tree, are left alone.
 proc gate_above {pin} {
   while {1} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -366,20 +367,33 @@ proc port_register_clocks {} {
   return [dict keys $clock_pins]
 }
 
-proc port_gate_means {gates} {
-  set means {}
-  dict for {gate pins} $gates {
-    set total 0.0
-    foreach name $pins {
-      set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+proc port_gate_spread {gates} {
+  set clock $::eco_port_gate_clock
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set sums {}
+  dict for {pin corners} $latencies {
+    dict for {corner time} $corners {
+      dict incr counts $corner
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
     }
-    dict set means $gate [expr {$total / [llength $pins]}]
   }
-  return $means
+  set arrivals {}
+  dict for {pin corners} $latencies {
+    dict set arrivals [get_full_name $pin] $corners
+  }
+  set spread {}
+  dict for {corner sum} $sums {
+    set mean [expr {$sum / [dict get $counts $corner]}]
+    dict for {gate pins} $gates {
+      set times [lmap name $pins {expr {([dict get $arrivals $name $corner] - $mean) * 1e12}}]
+      dict set spread $gate $corner [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return $spread
 }
 
 proc balance_port_gates {clock fixed} {
-  global eco_clock_leaf_buffer
+  global eco_clock_leaf_buffer eco_port_gate_window
   set gates {}
   foreach name [port_register_clocks] {
     set pin [get_pins $name]
@@ -393,24 +407,44 @@ proc balance_port_gates {clock fixed} {
   set stage 25.0
   set padded {}
   for {set pass 1} {$pass <= 6} {incr pass} {
-    set means [port_gate_means $gates]
+    set spread [port_gate_spread $gates]
     if {[dict size $padded]} {
-      set shifts [lmap {gate before} $padded {expr {[dict get $means $gate] - $before}}]
-      set stage [expr {max(10.0, [tcl::mathop::+ {*}$shifts] / [llength $shifts])}]
+      set shifts {}
+      dict for {gate before} $padded {
+        dict for {corner range} [dict get $spread $gate] {
+          lappend shifts [expr {[lindex $range 0] - [dict get $before $corner]}]
+        }
+      }
+      set stage [expr {max(5.0, [tcl::mathfunc::max {*}$shifts])}]
     }
-    if {$pass == 1} {
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {gate corners} $spread {
+      set low 0
+      set room 1
+      dict for {corner range} $corners {
+        lassign $range earliest latest
+        if {$earliest < -$eco_port_gate_window} {
+          set low 1
+        }
+        if {$latest + $stage > $eco_port_gate_window} {
+          set room 0
+        }
+        puts [format "  pass %d, %s at %s: port registers %.1f to %.1f ps from the mean" $pass $gate $corner $earliest \
+          $latest]
+      }
+      if {$low && $room} {
+        dict set early $gate [dict map {corner range} $corners {lindex $range 0}]
+      }
     }
-    set early [dict filter $means script {gate mean} {expr {$latest - $mean > $stage / 2}}]
-    puts [format "port gates on %s, pass %d: %d gates, latest mean %.1f ps at the start, %d early by more than %.1f ps" \
-      $clock $pass [dict size $means] $latest [dict size $early] [expr {$stage / 2}]]
+    puts [format "port gates on %s, pass %d: %d gates, %d early by more than %.1f ps" $clock $pass [dict size $spread] \
+      [dict size $early] $eco_port_gate_window]
     if {![dict size $early]} break
-    dict for {gate mean} $early {
+    dict for {gate corners} $early {
       set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
       insert_buffer -load_pins $clock_pin -buffer_cell $eco_clock_leaf_buffer -location [pin_location $clock_pin] \
         -buffer_name eco_port_gate -net_name eco_port_gate_net
       mark_changed [db_inst [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-      puts [format "  %s: %d port registers at %.1f ps, one buffer more" $gate [llength [dict get $gates $gate]] $mean]
+      puts "  $gate: [llength [dict get $gates $gate]] port registers, one buffer more"
     }
     set padded $early
   }
@@ -538,13 +572,32 @@ proc repair_setup {} {
 
 # HOLD
 # Every endpoint under the hold margin gets a delay cell at its pin, the smallest that meets the margin at every
-# corner while the endpoint keeps its setup margin. The delay cells are freed for this alone.
+# corner while the endpoint keeps its setup margin, and a level may allow a second one in line
+# (eco_hold_cells_per_pin). The delay cells are freed for this alone.
+# A level with hardened blocks can hold their data inputs to a wider margin (eco_block_hold_margin), since the blocks'
+# timing views read hold there better than flat timing across the boundary.
+proc hold_margin {pin} {
+  global eco_hold_margin
+  if {[info exists ::eco_block_hold_margin] && [[[db_inst $pin] getMaster] isBlock]} {
+    return $::eco_block_hold_margin
+  }
+  return $eco_hold_margin
+}
+
 proc repair_hold {} {
   global hold_cells eco_hold_margin eco_setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
+  set per_pin 1
+  if {[info exists ::eco_hold_cells_per_pin]} {
+    set per_pin $::eco_hold_cells_per_pin
+  }
+  set widest $eco_hold_margin
+  if {[info exists ::eco_block_hold_margin]} {
+    set widest [expr {max($widest, $::eco_block_hold_margin)}]
+  }
   set pins {}
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $eco_hold_margin] {
+      -slack_max $widest] {
     dict set pins [get_full_name [get_property $end endpoint]] 1
   }
   foreach name [dict keys $pins] {
@@ -553,27 +606,37 @@ proc repair_hold {} {
       puts "hold at [get_full_name $pin]: an output port, left as it is"
       continue
     }
+    set margin [hold_margin $pin]
     set before [get_property $pin slack_min]
-    insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [pin_location $pin] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[get_property $pin slack_max] < 0 && [llength $cell] == 1} {
-      puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup" [get_full_name $pin] $before]
-      remove_buffers [list $cell]
-      continue
-    }
-    foreach master [lrange $hold_cells 1 end] {
-      if {[get_property $pin slack_min] >= $eco_hold_margin} break
-      set slower [get_property [get_cells $cell] ref_name]
-      replace_cell $cell $master
-      if {[get_property $pin slack_max] < $eco_setup_margin} {
-        replace_cell $cell $slower
+    if {$before >= $margin} continue
+    set cells 0
+    while {$cells < $per_pin && [get_property $pin slack_min] < $margin} {
+      insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [pin_location $pin] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set setup_floor [expr {$cells ? $eco_setup_margin : 0}]
+      if {[get_property $pin slack_max] < $setup_floor && [llength $cell] == 1} {
+        remove_buffers [list $cell]
         break
       }
+      foreach master [lrange $hold_cells 1 end] {
+        if {[get_property $pin slack_min] >= $margin} break
+        set slower [get_property [get_cells $cell] ref_name]
+        replace_cell $cell $master
+        if {[get_property $pin slack_max] < $eco_setup_margin} {
+          replace_cell $cell $slower
+          break
+        }
+      }
+      mark_changed [sta::sta_to_db_inst $cell]
+      incr cells
     }
-    mark_changed [sta::sta_to_db_inst $cell]
-    puts [format "hold at %s: %.1f ps, %s gives %.1f ps with %.1f ps of setup" [get_full_name $pin] $before \
-      [get_property $cell ref_name] [get_property $pin slack_min] [get_property $pin slack_max]]
+    if {!$cells} {
+      puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup" [get_full_name $pin] $before]
+      continue
+    }
+    puts [format "hold at %s: %.1f ps, %d delay cells give %.1f ps with %.1f ps of setup" [get_full_name $pin] $before \
+      $cells [get_property $pin slack_min] [get_property $pin slack_max]]
   }
   set_dont_use [get_lib_cells $hold_cells]
 }

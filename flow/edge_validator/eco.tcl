@@ -1,7 +1,11 @@
 # ECO TARGETS
-# As in the lane. The hold margin also covers the top's paths into the lanes, which sign-off times against the lanes'
-# own views as this stage does, and which the routed trunk's slew moved by up to 60 ps after the last repair (run T10).
+# As in the lane, with a wider hold margin at the lanes' data inputs. The lanes' views read hold there about 10 ps
+# better than flat timing across the boundary: on run T19 at FF, lane 0's frame data missed by 22.7 ps in sign-off
+# and in this stage, and by 33.2 ps flat. Delay cells at a lane's inputs cost little, since most of those misses start
+# at the frame broadcast registers, whose paths into the lanes have over 500 ps of setup slack.
 set eco_hold_margin 10
+set eco_block_hold_margin 20
+set eco_hold_cells_per_pin 2
 set eco_setup_margin 20
 set eco_slew_margin 0.1
 set eco_slew_limit 320   ;# ps, the cells' own limit at SS
@@ -27,6 +31,7 @@ set eco_repair_design 1
 # Port registers on clk are balanced by their unit gates. The block and configuration gates are above the whole tree.
 set eco_port_gate_clock clk
 set eco_port_gate_fixed u_clock_reset.*
+set eco_port_gate_window 38  ;# ps, against sign-off's 50
 
 # A round's detailed route takes about as long as the first route of the top (2.5 h at 13 threads, run T12), so
 # the top gets one round and sign-off reads what it leaves.
