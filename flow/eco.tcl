@@ -642,8 +642,48 @@ proc repair_hold {} {
 }
 
 # PLACEMENT AND ROUTING OF THE CHANGES
-# Only new, moved and resized cells are placed; every other cell is locked meanwhile. Each net on a changed cell
-# or a risen memory loses its wires and is routed again from new guides.
+# Only new, moved and resized cells are placed; every other cell is locked meanwhile. Each net on a changed cell, on a
+# cell beside one or on a risen memory loses its wires and is routed again from new guides. On run T20 the router
+# stopped in its third pass (DRT-1231) on two pins of unchanged cells that had kept their wires, after 1 h 10 min.
+# Should it stop so again, every signal net is routed again from its guides.
+proc neighbours {insts} {
+  global block
+  set scale [$block getDbUnitsPerMicron]
+  set reach_x [expr {round(0.5 * $scale)}]
+  set reach_y [expr {round(0.1 * $scale)}]
+  set bin [expr {10 * $scale}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+      dict lappend boxes $column [list $x0 [expr {[$box yMin] - $reach_y}] $x1 [expr {[$box yMax] + $reach_y}]]
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $found $inst]} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+      if {![dict exists $boxes $column]} continue
+      foreach other [dict get $boxes $column] {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+          dict set found $inst 1
+          break
+        }
+      }
+    }
+  }
+  foreach inst $insts {
+    dict unset found $inst
+  }
+  puts "cells beside the changed ones: [dict size $found]"
+  return [dict keys $found]
+}
+
 proc route_changes {round} {
   global block changed moved_nets build_dir route_iterations
   set locked {}
@@ -663,7 +703,7 @@ proc route_changes {round} {
   check_placement -verbose
 
   set nets $moved_nets
-  foreach inst [dict keys $changed] {
+  foreach inst [concat [dict keys $changed] [neighbours [dict keys $changed]]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -679,8 +719,20 @@ proc route_changes {round} {
   puts "round $round: [dict size $changed] cells changed, [dict size $nets] nets routed again"
 
   global_route -end_incremental -verbose
-  detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
-    -save_guide_updates
+  set route_args [list -output_drc $build_dir/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations \
+    -save_guide_updates]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "detailed route stopped on a pin without access point: every signal net is routed again from its guides"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
   set changed {}
   set moved_nets {}
 }
