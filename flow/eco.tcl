@@ -644,8 +644,9 @@ proc repair_hold {} {
 # PLACEMENT AND ROUTING OF THE CHANGES
 # Only new, moved and resized cells are placed; every other cell is locked meanwhile. Each net on a changed cell, on a
 # cell beside one or on a risen memory loses its wires and is routed again from new guides. On run T20 the router
-# stopped in its third pass (DRT-1231) on two pins of unchanged cells that had kept their wires, after 1 h 10 min.
-# Should it stop so again, every signal net is routed again from its guides.
+# stopped in its third pass (DRT-1231) on two pins of unchanged cells that had kept their wires, after 1 h 10 min,
+# with and without the neighbours. Every signal net is then routed again from its guides, which on T20 left 631
+# markers.
 proc neighbours {insts} {
   global block
   set scale [$block getDbUnitsPerMicron]

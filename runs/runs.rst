@@ -384,3 +384,19 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 5 router markers on M2 and M3, one of them a short to VDD (sign-off's routing and LVS fail on it); sign-off
        DRC passes
      - ``top_route_19.rst``
+   * - T20
+     - top
+     - T19's routed database through the ECO stage (one round: port gates against the mean, setup sizing, hold with
+       20 ps at the lanes' inputs)
+     - the round's repairs (993 cells changed); the router stopped twice in its third pass on two pins without
+       access point (DRT-1231), then routed every signal net from its guides (1 h 38 min at 14 threads); final
+       stage and GDS; sign-off in parts without DRC
+     - as T11
+     - 135,786 (75% utilization, final stage's report)
+     - -52.5 before the round; -17.0 after it, routed and extracted (stage's and final stage's report)
+     - -24.7
+     - -30.5 at FF before the round (307 endpoints), 854 delay cells at 629 endpoints; +8.2 at FF and +34.2 at SS
+       after it (stage's report)
+     - 0
+     - 631 router markers, 327 of them on clock nets (281 against the rails); sign-off DRC not run
+     - ``top_eco_20.rst``

@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L5](runs/images/lane_route_l5.png)
 
-**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as run L6c). The top's best routed run is T19, which times its global routes with the wire capacitance measured on the top's own extraction. Routed without an ECO, its final stage reads -52.5 ps of setup at SS (TNS -437.3 ps), against -159.6 ps for T17 and -167.9 ps for T12, and sign-off's timing reports on it give -30.5 ps of hold at FF. Signed off in parts, T19 passes equivalence, the RTL and gate-level checks, crossings, the power grid, placement, macros, power, IR drop and DRC, and fails the routing and LVS checks on a short that the router left after five passes. Setup, hold, port skew and slew stay open. See "Status" below.
+**The design is not signed off.** The lane signs off whole (run L6, SIGNOFF PASS, again on the current RTL as runs L6c and, in run T20's working copy, once more). The top's best routed run for its wiring is T19: routed without an ECO, it reads -52.5 ps of setup at SS and -30.5 ps of hold at FF in sign-off, passes DRC, and fails routing and LVS on one short. Run T20 put T19 through the ECO stage: its own report then reads -17.0 ps of setup at SS and +8.2 ps of hold at FF with no hold endpoint below zero, but the router stopped twice on pins without access points, and the whole route that followed left 631 markers. See "Status" below.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 ## Status
 
-**The design is not signed off.** Only the lane is signed off whole, by run L6 (SIGNOFF PASS with the committed configuration, repeated on the current RTL as runs L6b and L6c). The top's latest run signed off in parts, T11, misses, and no whole sign-off run of the top has passed. The integration notes, section Sign-off status, table every check with its run.
+**The design is not signed off.** Only the lane is signed off whole, by run L6 (SIGNOFF PASS with the committed configuration, repeated on the current RTL as runs L6b and L6c, and once more in run T20's working copy). No whole sign-off run of the top has passed. Its runs T19 and T20 were signed off in parts, and the integration notes, section Sign-off status, table every check with its run.
 
 The RTL is frozen at commit `6cbf0df`. A later RTL change names its reason (a report, a review or a failing test) in its commit. The changes since are the grid loader's gate enable and the start of every assertion after its module's first reset, which gate-level runs from random starts needed (run record of T12).
 
@@ -54,15 +54,15 @@ CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-sta
 
 Open, each with its row in the sign-off pending list:
 
-- Top setup. Routed without an ECO, run T19 misses by 52.5 ps on 22 endpoints of the frame broadcast to lane 0 (T12 by 167.9 ps). Earlier runs met setup on global routes and lost it in routing, because the platform's wire capacitance put the broadcast's M6 buses at about two thirds of their extracted figure, so the repair left weak buffers on them. The top's global routes now use the capacitance measured on its own extraction (record of run T19). What is left sits on the densest M6 segments. The ECO stage's setup sizing mended the same paths on T17 in its own estimate, but a round's detailed route walks the whole die (58 min for its first pass on T17), and it has not run on T19.
-- Top hold. T19 misses by 30.5 ps at FF on 307 endpoints, from a scan input and the broadcast registers into lane 0, after +13.3 ps at SS and FF on its global routes. Not traced yet. Shift-mode hold at the reset synchronizers, which T11 and T12 missed at SS, now passes.
-- Top clocks. Sign-off's port skew on T19 is 57.4 ps against 50 ps, from the edge port's two unit gates, whose 492 registers arrive about 60 ps before the mean. Clock pin slew passes (157 pins over 60 ps on T12). The flat insertion and skew on `clk` still miss (see the table).
-- Electrical and flat timing. T19 has 14 pins over the slew limit at SS, worst 338.5 ps against 320 ps, on the same broadcast segments (T12 without its ECO: 1,454). Flat timing on T19 with L6 misses setup by 52.5 ps at SS on the same broadcast and hold by 33.2 ps at FF, from the registers above lane 0 into lane 0's first registers, whose clock arrives 108 ps later at FF. Shift mode at FF passes.
-- Routing and LVS. T19's router stopped after five passes with three M3 markers, one of them a short to VDD, which fails sign-off's routing and LVS checks. The top now routes up to 16 passes; the fifth took a minute. T19's DRC passes on all 378 windows that sign-off draws.
-- No whole sign-off run of the top has been made. T11's levels check passes against run L6b. The lane's whole sign-off on the current RTL is run L6c (SIGNOFF PASS).
+- Top routing and LVS. T19's router stopped after five passes with three M3 markers, one of them a short to VDD. T20's ECO round changed 993 cells, and its detailed route stopped twice in the third pass on two pins of unchanged cells without access points (`DRT-1231`). The stage then routed every signal net from its guides, which left 631 markers, 327 of them on clock nets. The cause is not found (record of run T20).
+- Top setup. T19 misses by 52.5 ps on 22 endpoints of the frame broadcast to lane 0. T20's setup sizing takes it to -17.0 ps in the final stage's report (TNS -24.7 ps). Earlier runs lost setup between the global routes and the routed database because the platform's wire capacitance was too light on the broadcast's M6 buses. The global routes now use the capacitance measured on the top's own extraction (record of run T19).
+- Top hold. T19 misses by 30.5 ps at FF on 307 endpoints, the broadcast registers and scan inputs into lanes 0 and 1, whose clock pins the routed trunk reaches late at FF (229.5 ps of slew at the trunk's west buffer). T20's delay cells at the lanes' inputs leave no endpoint below zero in the ECO stage's report (+8.2 ps at FF).
+- Top clocks. T19's port skew is 57.4 ps at SS against 50 ps, from the edge port's two unit gates. The ECO stage now pads a gate against sign-off's own measure, and on T20 it put the edge port's registers within 34.3 ps of the mean in its estimate. The flat insertion and skew on `clk` still miss (see the table).
+- Electrical. T19 has 14 pins over the slew limit at SS, worst 338.5 ps against 320 ps (T12 without its ECO: 1,454).
+- Flat timing. On T19 with L6, setup misses by 52.5 ps at SS and hold by 33.2 ps at FF into lane 0. Shift mode at FF passes.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, and of run T19 give the causes and what was not done.
+The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of run T19 and of run T20 give the causes and what was not done.
 
 Release 1.0 has not been made. It needs a clean `make signoff` run from a fresh checkout, which has not been attempted. The stage times of the latest runs add up to about 14 hours, against the six that a session leaves, mostly in the top's two whole detailed routes (record of T12's one-round ECO).
 
