@@ -347,7 +347,7 @@ These figures rest on a typical-only memory view or on an abstract, so they are 
 Sign-off status
 ---------------
 
-The block is not signed off. The lane signs off whole in run L6, and again on the current RTL in run L6c. The top's best routed run, T19, was signed off in parts without an ECO and misses. Each miss stands with its figure in the sign-off pending list.
+The block is not signed off. The lane signs off whole in run L6, and again on the current RTL in run L6c and in run T20's working copy. The top's best routed run for its wiring, T19, was signed off in parts without an ECO and misses. Run T20 is T19 through the ECO stage. Its timing nearly closes, but its routing is not clean, so it cannot stand as the block's layout. Each miss stands with its figure in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +358,39 @@ The block is not signed off. The lane signs off whole in run L6, and again on th
    * - lane, whole sign-off
      - L6
      - SIGNOFF PASS, with setup +33.0 ps at SS, hold +8.0 ps at FF and 103.4 mW at TT over the workload's steady span
-   * - top, equivalence, RTL match, crossings, gate-level simulation, structure, size, placement, grid, macros, power, IR drop, parasitics, corners, SDC, constrained endpoints and exceptions
-     - T19, in parts
-     - pass (IR drop 0.860% on VDD and 0.827% on VSS at 150.9 mW against 1.8%)
+   * - top, equivalence, RTL match, crossings, gate-level simulation, structure, size, placement, grid, power, parasitics and corners
+     - T20, in parts
+     - pass (T19 passed the same checks and, in addition, macros, IR drop (0.860% on VDD and 0.827% on VSS at 150.9 mW against 1.8%), SDC, constrained endpoints and exceptions)
    * - top, setup and hold
-     - T19, in parts
-     - setup -52.5 ps at SS on 22 endpoints of the frame broadcast to lane 0, hold -30.5 ps at FF on 307 endpoints (a scan input and the broadcast registers into lane 0), -30.3 ps at FF in shift mode. T12 without its ECO: setup -167.9 ps, hold -47.7 ps at SS
+     - T20, in parts
+     - setup -17.0 ps at SS on 2 endpoints of the frame broadcast to lane 0 (TNS -24.7 ps); hold passes at every corner in both modes (+11.7 ps at FF, +7.9 ps in shift mode at FF). T19: setup -52.5 ps, hold -30.5 ps at FF
    * - top, clocks
      - T19, in parts
      - port skew 57.4 ps at SS against 50 ps; clock pin slew passes (T12: 157 pins over 60 ps at TT)
    * - top, electrical
-     - T19, in parts
-     - 14 pins over the slew limit at SS, worst 338.5 ps against 320 ps (T12: 1,454 pins)
+     - T20, in parts
+     - 17 lane inputs over the lanes' 100 ps slew limit at SS behind the ECO's delay cells, worst 137.1 ps (T19: 14 pins, worst 338.5 ps against 320 ps)
    * - top, DRC
      - T19, in parts
-     - pass on all 378 windows that sign-off draws, markers only in rules that stock blocks break too
-   * - top, routing and LVS
-     - T19, in parts
-     - fail on one M3 short to VDD and two M3 spacing markers that the router left after five passes (T11 and T12 passed both)
+     - pass on all 378 windows that sign-off draws, markers only in rules that stock blocks break too. Not run on T20
+   * - top, routing
+     - T19 and T20, in parts
+     - T19 fails on one M3 short to VDD and two M3 spacing markers. T20's router left 631 markers
+   * - top, LVS
+     - T20, in parts
+     - pass (T19 failed on its short)
    * - top, levels
      - T11 with L6b
-     - pass, with the lane's whole sign-off repeated on the RTL of the time (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader. On the current RTL the lane's whole sign-off is run L6c (SIGNOFF PASS). T19's working copy held no lane sign-off run, so its levels check could not pass there
+     - pass, with the lane's whole sign-off repeated on the RTL of the time (run L6b, SIGNOFF PASS), since the lane's bench reads the grid loader. T19's working copy held no lane sign-off run, so its levels check could not pass there
    * - flat timing
-     - T11 with L6
-     - setup -307.5 ps at SS on the sphere write data into lane 0, which the lane's views do not show, and hold -37.8 ps at FF
+     - T20 with L6
+     - setup -17.0 ps at SS on the frame broadcast; hold passes at every corner in both modes (+7.3 ps at FF)
    * - clock insertion and skew
-     - T19 with L6, SS only
-     - misses on ``clk``: 615.8 ps with 142.5 ps of skew at SS (T11's figures at each corner are under Clocks)
+     - T20 with L6
+     - at SS 595.0 ps on ``clk`` (limit 595) with 114.3 ps of skew against 100; TT and FF pass (T11's figures at each corner are under Clocks)
    * - SLVT share, at most 28%
-     - T11 with L6
-     - top 15.5%, lane 10.0%, block 11.9%, pass
+     - T20 with L6
+     - top 13.7%, lane 10.0%, block 11.3%, pass
    * - idle and one-lane power, memory enables
      - T10 with L6
      - pass (see Power)

@@ -12,15 +12,15 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS); top -52.5 ps (TNS -437.3 ps) routed without an ECO on run T19, on the frame broadcast to lane 0, in sign-off's timing reports (T12 -167.9 ps) | runs L6, T19, T12 |
-| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off; top on run T19 in sign-off's timing reports +17.8 ps at SS, -30.5 ps at FF (a scan input and the broadcast registers into lane 0) and -30.3 ps at FF in shift mode (T12 without its ECO -47.7 ps at SS, -28.6 ps at FF) | runs L6, T19, T12 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | lane met at sign-off in both modes (+33.0 ps at SS); top -17.0 ps (TNS -24.7 ps) on 2 endpoints of the frame broadcast to lane 0 in sign-off on run T20, whose routing is not clean (T19 without the ECO -52.5 ps) | runs L6, T20, T19 |
+| Hold | WNS >= 0 at FF | lane +8.0 ps at FF at sign-off; top on run T20 in sign-off +11.7 ps at FF (functional) and +7.9 ps (shift), every corner passing (T19 without the ECO -30.5 ps at FF) | runs L6, T20, T19 |
 | Throughput | 16 cycles a pose at one sphere a cycle (lock: at most 16) | 16.000 cycles a pose at one sphere a cycle | bench `workload` |
 | Lane cells | 25,000 planned, lock 50,000 | 26,005 at synthesis, 30,219 in the final netlist with scan, tree and hold buffers | runs L3, L5 |
 | Top cells | 18,000 planned, lock 36,000 (limit 54,000) | 52,508 at synthesis, of which 47,580 logic | run T2 |
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
 | Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T10 |
-| SLVT share | at most 28% | top 13.9%, each lane 10.0%, block 11.4% (run T19 with run L6's lane) | `slvt-share` on runs T19 and L6 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat at SS on the routed runs T19 and L6, 615.8 ps on `clk` with 142.5 ps of skew and 546.6 ps on `cfg_clk` with 60.3 ps (estimates; T12 617.1 and 178.9 ps). The edge port's registers are earliest (473.3 ps) and lanes 0 and 1 latest (612.3 and 615.8 ps). Sign-off's port skew is 66.9 ps on T12 against 50 | `clock-insertion` on T19, sign-off `clocks` on T12 |
+| SLVT share | at most 28% | top 13.7%, each lane 10.0%, block 11.3% (run T20 with run L6's lane) | `slvt-share` on runs T20 and L6 |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat on the routed runs T20 and L6: at SS 595.0 ps on `clk` with 114.3 ps of skew, at TT 458.5 and 95.6 ps, at FF 381.8 and 95.1 ps; `cfg_clk` 546.6 ps with 60.6 ps at SS (estimates; T19 615.8 and 142.5 ps at SS). Sign-off's port skew is 57.4 ps on T19 against 50 | `clock-insertion` on T20, sign-off `clocks` on T19 |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.3% and 23.6% of 61.87 mW (standard cells at TT on run T12's final netlists and parasitics without its ECO, with run L6's lane, estimate; T11 4.2% and 23.5% of 61.62 mW), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T12 and L6 |
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.900% and 0.874% on run T12 without its ECO (0.899% and 0.873% on T11). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.827% at 150.9 mW on run T19 (T11 0.860% and 0.826% at 150.6 mW) with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T12, sign-off `ir` on L6 and T19 |
