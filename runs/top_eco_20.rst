@@ -172,9 +172,12 @@ markers are known. Results at the time of writing:
    * - lvs
      - fail on the short to VDD
      - pass
-   * - equiv, rtl, crossings, gatesim, size, structure, placement, grid, parasitics, corners, power
+   * - equiv, rtl, crossings, gatesim, size, structure, placement, macros, grid, parasitics, corners, power
      - pass
      - pass
+   * - ir
+     - pass, 0.860% on VDD and 0.827% on VSS at 150.9 mW
+     - pass, 0.860% on VDD and 0.827% on VSS at 150.9 mW
 
 Flat checks on T20 with L6 (``clock_insertion.tcl``, ``flat_timing.tcl`` in all six cases, ``slvt_share.tcl``):
 
@@ -219,4 +222,4 @@ What is left, and what was not done
   its buffer with 229.5 ps of slew at FF. A repeater on each half would cut both the slew and the corner spread, but
   it changes the tree stage and needs a new run from there.
 - Not run on T20: DRC, the own power figures and IR maps, scan shift and the four-state simulation on its
-  netlists. The clocks, routing, levels and IR checks had not ended when this record was written.
+  netlists. The clocks, routing and levels checks had not ended when this record was written.
