@@ -358,15 +358,15 @@ The block is not signed off. The lane signs off whole in run L6, and again on th
    * - lane, whole sign-off
      - L6
      - SIGNOFF PASS, with setup +33.0 ps at SS, hold +8.0 ps at FF and 103.4 mW at TT over the workload's steady span
-   * - top, equivalence, RTL match, crossings, gate-level simulation, structure, size, placement, macros, grid, power, IR drop, parasitics and corners
+   * - top, equivalence, RTL match, crossings, gate-level simulation, structure, size, placement, macros, grid, power, IR drop, parasitics, corners, SDC, constrained endpoints and exceptions
      - T20, in parts
-     - pass (IR drop 0.860% on VDD and 0.827% on VSS at 150.9 mW against 1.8%). T19 passed the same checks and, in addition, SDC, constrained endpoints and exceptions
+     - pass (IR drop 0.860% on VDD and 0.827% on VSS at 150.9 mW against 1.8%), and SDC, constrained endpoints and exceptions
    * - top, setup and hold
      - T20, in parts
      - setup -17.0 ps at SS on 2 endpoints of the frame broadcast to lane 0 (TNS -24.7 ps); hold passes at every corner in both modes (+11.7 ps at FF, +7.9 ps in shift mode at FF). T19: setup -52.5 ps, hold -30.5 ps at FF
    * - top, clocks
-     - T19, in parts
-     - port skew 57.4 ps at SS against 50 ps; clock pin slew passes (T12: 157 pins over 60 ps at TT)
+     - T20, in parts
+     - pass: port skew 33.8 ps at SS against 50 ps, clock pin slew up to 58.5 ps at TT against 60 (T19: port skew 57.4 ps)
    * - top, electrical
      - T20, in parts
      - 17 lane inputs over the lanes' 100 ps slew limit at SS behind the ECO's delay cells, worst 137.1 ps (T19: 14 pins, worst 338.5 ps against 320 ps)

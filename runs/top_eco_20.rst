@@ -169,6 +169,13 @@ markers are known. Results at the time of writing:
      - 14 pins, worst 338.5 ps against 320
      - 17 pins, all lane 0 ``grid_write_data`` inputs behind the new delay cells, worst 137.1 ps against the lane
        views' 100
+   * - clocks
+     - port skew 57.4 ps at SS against 50
+     - pass: port skew 33.8 ps at SS (earliest ``u_edge_queue.count[0]``), 27.6 ps at TT, 24.4 ps at FF; clock pin
+       slew up to 58.5 ps at TT against 60
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
    * - lvs
      - fail on the short to VDD
      - pass
@@ -222,4 +229,4 @@ What is left, and what was not done
   its buffer with 229.5 ps of slew at FF. A repeater on each half would cut both the slew and the corner spread, but
   it changes the tree stage and needs a new run from there.
 - Not run on T20: DRC, the own power figures and IR maps, scan shift and the four-state simulation on its
-  netlists. The clocks, routing and levels checks had not ended when this record was written.
+  netlists. The routing and levels checks had not ended when this record was written.

@@ -20,7 +20,7 @@ Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, 
 | Partition utilization | about 52%, 1:1.2 | 53% placed, 54% after the tree, 161.2 x 193.3 um | run L5 |
 | Top channels | at most 12 um | 11.988 um | floorplan of runs L3 to T10 |
 | SLVT share | at most 28% | top 13.7%, each lane 10.0%, block 11.3% (run T20 with run L6's lane) | `slvt-share` on runs T20 and L6 |
-| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat on the routed runs T20 and L6: at SS 595.0 ps on `clk` with 114.3 ps of skew, at TT 458.5 and 95.6 ps, at FF 381.8 and 95.1 ps; `cfg_clk` 546.6 ps with 60.6 ps at SS (estimates; T19 615.8 and 142.5 ps at SS). Sign-off's port skew is 57.4 ps on T19 against 50 | `clock-insertion` on T20, sign-off `clocks` on T19 |
+| Clock insertion, skew | 595 ps (`clk`), 715 ps (`cfg_clk`), 100 ps | flat on the routed runs T20 and L6: at SS 595.0 ps on `clk` with 114.3 ps of skew, at TT 458.5 and 95.6 ps, at FF 381.8 and 95.1 ps; `cfg_clk` 546.6 ps with 60.6 ps at SS (estimates; T19 615.8 and 142.5 ps at SS). Sign-off's clocks check passes on T20 (port skew 33.8 ps against 50) | `clock-insertion` and sign-off `clocks` on T20 |
 | I/O budgets | 400, 550, 450 ps, 1.0 ns | in the SDC with `at_mean_arrival` | run T3 |
 | Idle and one-lane power | 15% and 40% of full load | 4.3% and 23.6% of 61.87 mW (standard cells at TT on run T12's final netlists and parasitics without its ECO, with run L6's lane, estimate; T11 4.2% and 23.5% of 61.62 mW), no memory enabled when idle, and only lane 0's and the top's (24) with one lane busy | `power-figures` on runs T12 and L6 |
 | Static IR drop | 3% at 1.25 x full load (2.25% top, 0.75% lane) | own maps at 1.25 x full load, lane 0.426% (VDD) and 0.408% (VSS) on run L6, top 0.900% and 0.874% on run T12 without its ECO (0.899% and 0.873% on T11). Sign-off at full load (limits 1.8% and 0.6%), lane 0.34% and 0.32% at 103.4 mW on run L6, top 0.860% and 0.827% at 150.9 mW on run T19 (T11 0.860% and 0.826% at 150.6 mW) with each lane at the specification's full load. All estimates | `ir-lane`, `ir-top` on runs L6 and T12, sign-off `ir` on L6 and T19 |
@@ -57,9 +57,9 @@ Open, each with its row in the sign-off pending list:
 - Top routing and LVS. T19's router stopped after five passes with three M3 markers, one of them a short to VDD. T20's ECO round changed 993 cells, and its detailed route stopped twice in the third pass on two pins of unchanged cells without access points (`DRT-1231`). The stage then routed every signal net from its guides, which left 631 markers, 327 of them on clock nets. The cause is not found (record of run T20).
 - Top setup. T19 misses by 52.5 ps on 22 endpoints of the frame broadcast to lane 0. T20's setup sizing takes it to -17.0 ps in the final stage's report (TNS -24.7 ps). Earlier runs lost setup between the global routes and the routed database because the platform's wire capacitance was too light on the broadcast's M6 buses. The global routes now use the capacitance measured on the top's own extraction (record of run T19).
 - Top hold. T19 misses by 30.5 ps at FF on 307 endpoints, the broadcast registers and scan inputs into lanes 0 and 1, whose clock pins the routed trunk reaches late at FF (229.5 ps of slew at the trunk's west buffer). T20's delay cells at the lanes' inputs leave no endpoint below zero in the ECO stage's report (+8.2 ps at FF).
-- Top clocks. T19's port skew is 57.4 ps at SS against 50 ps, from the edge port's two unit gates. The ECO stage now pads a gate against sign-off's own measure, and on T20 it put the edge port's registers within 34.3 ps of the mean in its estimate. The flat insertion and skew on `clk` still miss (see the table).
-- Electrical. T19 has 14 pins over the slew limit at SS, worst 338.5 ps against 320 ps (T12 without its ECO: 1,454).
-- Flat timing. On T19 with L6, setup misses by 52.5 ps at SS and hold by 33.2 ps at FF into lane 0. Shift mode at FF passes.
+- Top clocks. Sign-off's clocks check passes on T20 (port skew 33.8 ps at SS against 50; T19 57.4 ps), since the ECO stage now pads the edge port's gates against sign-off's own measure. The flat insertion skew on `clk` still misses at SS (see the table).
+- Electrical. T20 has 17 lane inputs over the lanes' 100 ps slew limit at SS behind the ECO's delay cells, worst 137.1 ps (T19: 14 pins, worst 338.5 ps against 320 ps).
+- Flat timing. On T20 with L6, setup misses by 17.0 ps at SS on the broadcast, and hold passes at every corner in both modes (T19: -33.2 ps at FF).
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
 The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of run T19 and of run T20 give the causes and what was not done.
