@@ -122,7 +122,7 @@ build/%/5_cts.odb: build/%/5_1_tree.odb $(call stamps,flow/cts_repair.tcl flow/s
 	$(stage_env) $(OPENROAD) flow/cts_repair.tcl > build/$*/5_cts.log
 
 # ROUTING
-build/%/6_1_global_route.odb: build/%/5_cts.odb $(call stamps,flow/global_route.tcl)
+build/%/6_1_global_route.odb: build/%/5_cts.odb $(call stamps,flow/global_route.tcl flow/sizing.tcl scripts/spef_merge.py)
 	$(stage_env) $(OPENROAD) flow/global_route.tcl > build/$*/6_1_global_route.log
 
 build/%/6_2_route.odb: build/%/6_1_global_route.odb $(call stamps,flow/detail_route.tcl)
@@ -130,10 +130,10 @@ build/%/6_2_route.odb: build/%/6_1_global_route.odb $(call stamps,flow/detail_ro
 
 # ECO
 # A level with flow/LEVEL/eco.tcl repairs its routed database in an ECO stage, which the final stage then reads.
-build/lane/6_3_eco.odb: build/lane/6_2_route.odb $(call stamps,flow/eco.tcl flow/guides.tcl flow/lane/eco.tcl)
+build/lane/6_3_eco.odb: build/lane/6_2_route.odb $(call stamps,flow/eco.tcl flow/guides.tcl flow/sizing.tcl flow/lane/eco.tcl)
 	$(stage_lane) $(OPENROAD) flow/eco.tcl > build/lane/6_3_eco.log
 
-build/$(top)/6_3_eco.odb: build/$(top)/6_2_route.odb $(call stamps,flow/eco.tcl flow/guides.tcl flow/$(top)/eco.tcl)
+build/$(top)/6_3_eco.odb: build/$(top)/6_2_route.odb $(call stamps,flow/eco.tcl flow/guides.tcl flow/sizing.tcl flow/$(top)/eco.tcl)
 	$(stage_top) $(OPENROAD) flow/eco.tcl > build/$(top)/6_3_eco.log
 
 # FINAL DATABASE, NETLIST AND PARASITICS

@@ -286,6 +286,7 @@ Top
 - The ``cfg_clk`` gate hangs directly on one ``BUFx16f`` on the clock pin's net, with the ungated branches and the enable registers, and its domain's delay is in the chains of its own branches. A generated clock takes the slow corner's latency up to its gate at every corner of a session that loads several, so with a chain ahead of the gate (run T5) the repair after the tree saw the configuration registers 200 ps late at FF and chased hold misses that no single corner has.
 - Before the groups are formed, each unit gate below the block gate or the ``cfg_clk`` gate, nested gates included, moves to the middle of the bounding box of the sinks that it clocks, because its own tree is larger than the wire from its feed. Placement had put the kinematics engine's largest gate at the west end of its registers, which spread over 340 um once the sine table stood at the east end, and the far ones arrived at 609 ps (run T9). The builder starts its tree at that middle, and from the sinks' centroid the ``ICGx2`` gates drove up to 58 um of wire to it, with 60 to 103 ps of slew (run T14). The gates on the ungated root stay beside their enable logic.
 - The builder clusters sinks only on nets of more than 200 sinks. On smaller nets it hangs the registers on the branch points of an H-tree over their bounding box, and where they lie in clumps, one branch point fed clumps up to 118 um away through its repair's wire buffers (run T14: 94 to 200 ps of slew and 60 to 90 ps late). A unit gate with 2 to 200 sinks spread over more than 30 um therefore gets a tree of our own: ``BUFx12f`` leaves at the centres of clusters of at most 20 sinks within 30 um (a cluster is split at its widest gap when that is wider than half a cluster), and above them ``BUFx16f`` drivers that halve the set of leaves until each driver's loads lie within 60 um, with the same number of drivers above every leaf.
+- Right after the builder, the buffer of each leaf whose registers spread over more than 45 um (``clock_leaf_span``) moves to the middle of their bounding box. The builder's clusters can stretch along a row of registers beyond the 30 um asked for, with the buffer near one end: on run T22 five leaves of the kinematics engine's largest gate spanned 91 to 121 um, one driven from 92 um away from its farthest register, and two registers saw 64.3 ps of clock slew at TT in sign-off against 60, behind ``BUFx24`` drivers that the sizing could not take further. On T22's placement the step moves 28 leaf buffers. A trial that split such leaves into compact clusters with buffers of their own was dropped: the split leaves came up to 47 ps before the other leaves of their gate at SS, and the core gates' registers spread over 72.6 ps instead of 51.1.
 - After the builder, each unit gate (up to ``ICGx5``) and each buffer of the trees below the branches is sized up, in up to three passes, until the slew at the pins that it drives is at most 40 ps at SS on placement estimates. The builder's ``BUFx8`` leaves with 25 to 32 fF had given 60 to 82 ps at their registers. Chain and pad buffers keep their size.
 - The builder runs on every feed buffer's net and every unit gate's net, without its latency balancing. That balancing took the top's registers to the lanes through the builder's own trunk, and it found no arrival at the registers behind the ``cfg_clk`` gate (``CTS-0179``) and delayed them by 400 ps. The unit gates are held in place while it runs, since its copies of a gate were left with an open clock input.
 
@@ -377,8 +378,8 @@ The lane runs two rounds and the top one, since each round's detailed route walk
   The top, with its single round, only sizes drivers (``eco_clock_sizing_only``). A new or moved clock cell has no extraction until its round is routed, so the round's own repairs cannot see what it does to skew. On run T12 a leaf buffer moved 138 um, and its registers' clock came 206 ps later once routed, which made the round's worst hold miss.
 - Slew, capacitance and fanout (top, ``eco_repair_design``), by the resizer's ``repair_design`` on placement estimates, since on extracted wires alone it buffers almost nothing.
 - Slew over 90% of the library's limit, by sizing up the driver.
-- Setup under 20 ps (top, ``eco_repair_setup``). The cells of each such path are sized up a step at a time from the endpoint back while the endpoint gains.
-- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps. The top holds the lanes' data inputs to 20 ps and allows two cells in line there, since the lanes' views read hold at their inputs about 10 ps better than flat timing (run T19 at FF: lane 0's frame data at -22.7 ps in sign-off and in the stage, -33.2 ps flat).
+- Setup under 20 ps (top, ``eco_repair_setup``). The cells of each such path are sized up a step at a time from the endpoint back while the endpoint gains. The sizing is shared with the global route stage (``flow/sizing.tcl``).
+- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps. The top holds the lanes' data inputs to 20 ps and allows two cells in line there, since the lanes' views read hold at their inputs about 10 ps better than flat timing (run T19 at FF: lane 0's frame data at -22.7 ps in sign-off and in the stage, -33.2 ps flat). A delay cell that takes a lane input over the lanes' 100 ps slew limit is taken back as one that breaks setup is (``eco_block_slew_limit``), since on run T22 sign-off found 14 lane inputs over that limit behind the round's delay cells, worst 140.2 ps.
 
 The changed cells are then placed with every other cell locked, every net on a changed cell, on a cell within 0.5 um of one or on a risen memory loses its wires, and the incremental global route gives them guides. The neighbours' nets are routed again because on run T20's first attempt the router stopped in its third pass (``DRT-1231``, a pin without access point) on two unchanged cells whose nets had kept their wires, after 1 h 10 min. Those two cells lie away from every changed cell, and the second attempt stopped on the same pins, so the neighbours did not help there. Should the router stop so, the stage routes every signal net again from its guides. On T20 that route ended with 631 markers, against 5 for T19's first route, so the fallback keeps a database but not a clean one (record of run T20). The nets whose pins stayed put get the global router's guides back before the route, since the route stage saves narrowed ones; with them the incremental route on T20's round still stopped in its third pass (record of run T21), so the top routes every signal net from its guides at once (``eco_route_whole``), which saves the hour before the stop. On run T22, from the clean make run, the incremental route stopped so on a third pin, and the whole route that followed in the same session left 762 markers, where the first route of the same die had left none. 608 of them lie between y = 200 and 240 um, where 722 of the round's 938 delay cells stand in the channel above the lanes, so the next step is to take the lanes' input hold out of the ECO into the tree stage's repair, where placement and the first route see it (record of the clean make run). The router keeps every net that has its wires in its first three passes and routes the others, but it visits the whole lane in each pass, so a round takes about as long as a routing run. The second round works on the first one's routed and extracted result. Extraction runs on a copy of the database in a session of its own (``flow/parasitics.tcl``), since ``extract_parasitics`` rewrites the wires in a form that the router then reads as broken (62,132 markers on the unchanged routed lane against 148).
 

@@ -3,6 +3,7 @@ source flow/libraries.tcl
 source flow/$level/settings.tcl
 source flow/$level/eco.tcl
 source flow/guides.tcl
+source flow/sizing.tcl
 
 read_db $build_dir/6_2_route.odb
 source $platform/setRC.tcl
@@ -21,10 +22,6 @@ foreach net [$block getNets] {
   }
 }
 write_db $build_dir/6_3_eco_start.odb
-
-proc sta_name {object} {
-  return [string map {\\ {}} [$object getName]]
-}
 
 proc db_inst {pin} {
   return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -45,40 +42,6 @@ proc middle {pins} {
     set sum_y [expr {$sum_y + $y}]
   }
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
-# The next stronger cell of the same function and threshold, from the cells that repair may use.
-proc stronger {master} {
-  global dont_use_cells
-  if {![regexp {^(\w+?)x(\d+)(f?)_(ASAP7_\w+)$} $master -> base drive fast flavour]} {
-    return ""
-  }
-  set best ""
-  foreach name [lsort -unique [lmap cell [get_lib_cells */${base}x*_$flavour] {get_name $cell}]] {
-    if {![regexp "^${base}x(\\d+)(f?)_$flavour\$" $name -> other_drive other_fast]} continue
-    set barred 0
-    foreach pattern $dont_use_cells {
-      if {[string match $pattern $name]} {
-        set barred 1
-      }
-    }
-    if {$barred} continue
-    set rank [expr {$other_drive * 2 + ($other_fast eq "f")}]
-    if {$rank > $drive * 2 + ($fast eq "f") && ($best eq "" || $rank < $best_rank)} {
-      set best $name
-      set best_rank $rank
-    }
-  }
-  return $best
-}
-
-proc size_up {inst} {
-  set master [stronger [[$inst getMaster] getName]]
-  if {$master eq ""} {
-    return 0
-  }
-  replace_cell [get_cells [sta_name $inst]] $master
-  return 1
 }
 
 # PARASITICS AND TIMING
@@ -524,50 +487,8 @@ proc repair_electrical {} {
 # endpoint back are sized up a step at a time while the endpoint gains. Hold repair follows, on the sized design.
 proc repair_setup {} {
   global eco_setup_margin
-  # The paths are read out by name first, since a change of the netlist leaves the path objects invalid.
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $eco_setup_margin] {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {^(SDF|DFF|ICG|fakeram|lane)} [get_property $cell ref_name]]} continue
-      lappend cells [get_full_name $cell]
-    }
-    lappend ends [list [get_full_name [get_property $path endpoint]] $cells]
-  }
-  puts "setup endpoints under the margin: [llength $ends]"
-  foreach entry $ends {
-    lassign $entry end_name cell_names
-    set end [get_pins -quiet $end_name]
-    if {$end eq ""} continue
-    set cells [lmap name $cell_names {
-      set cell [get_cells -quiet $name]
-      if {$cell eq ""} continue
-      set cell
-    }]
-    set before [get_property $end slack_max]
-    set start $before
-    foreach cell [lreverse $cells] {
-      if {$before >= $eco_setup_margin} break
-      set inst [sta::sta_to_db_inst $cell]
-      while {$before < $eco_setup_margin} {
-        set master [get_property $cell ref_name]
-        if {![size_up $inst]} break
-        set after [get_property $end slack_max]
-        if {$after < $before + 0.5} {
-          replace_cell $cell $master
-          break
-        }
-        set before $after
-        mark_changed $inst
-      }
-    }
-    if {$before > $start} {
-      puts [format "setup at %s: %.1f ps to %.1f ps" $end_name $start $before]
-    }
+  foreach inst [size_setup_paths $eco_setup_margin] {
+    mark_changed $inst
   }
 }
 
@@ -583,6 +504,17 @@ proc hold_margin {pin} {
     return $::eco_block_hold_margin
   }
   return $eco_hold_margin
+}
+
+# A hardened block's inputs have the slew limit of its views (eco_block_slew_limit), which a delay cell at the pin
+# can break: on run T22 the top's sign-off found 14 lane inputs over the lanes' 100 ps, worst 140.2 ps at
+# u_lane0/grid_write_data[105], behind this repair's delay cells. A cell that takes such a pin over the limit is
+# taken back, as one that breaks setup is.
+proc slew_breaks {pin} {
+  if {![info exists ::eco_block_slew_limit] || ![[[db_inst $pin] getMaster] isBlock]} {
+    return 0
+  }
+  return [expr {[get_property $pin slew_max] > $::eco_block_slew_limit}]
 }
 
 proc repair_hold {} {
@@ -616,7 +548,7 @@ proc repair_hold {} {
         -buffer_name eco_hold -net_name eco_hold_net
       set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       set setup_floor [expr {$cells ? $eco_setup_margin : 0}]
-      if {[get_property $pin slack_max] < $setup_floor && [llength $cell] == 1} {
+      if {([get_property $pin slack_max] < $setup_floor || [slew_breaks $pin]) && [llength $cell] == 1} {
         remove_buffers [list $cell]
         break
       }
@@ -624,7 +556,7 @@ proc repair_hold {} {
         if {[get_property $pin slack_min] >= $margin} break
         set slower [get_property [get_cells $cell] ref_name]
         replace_cell $cell $master
-        if {[get_property $pin slack_max] < $eco_setup_margin} {
+        if {[get_property $pin slack_max] < $eco_setup_margin || [slew_breaks $pin]} {
           replace_cell $cell $slower
           break
         }
@@ -633,7 +565,8 @@ proc repair_hold {} {
       incr cells
     }
     if {!$cells} {
-      puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup" [get_full_name $pin] $before]
+      puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup or slew" [get_full_name $pin] \
+        $before]
       continue
     }
     puts [format "hold at %s: %.1f ps, %d delay cells give %.1f ps with %.1f ps of setup" [get_full_name $pin] $before \

@@ -17,8 +17,65 @@ if {[info exists layer_capacitance]} {
   }
   report_layer_rc
 }
+source flow/sizing.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
+
+# CLOCK NET CAPACITANCE
+# layer_capacitance comes from long signal nets, most of them the broadcast's buses in dense M6. The clock nets have
+# fewer neighbours: on run T22 the branch chain to lane 0's frame registers extracted at 0.113 fF/um, and the median
+# clock net mostly on M6 at 0.147 fF/um, against the signal figure of 0.243. Timed with the signal figure, the top's
+# branches came out up to 70 ps later on the global routes than routed. The trunk was padded after them, and routed,
+# lane 0's inputs missed hold by 21.0 ps at FF (+30.7 ps on the global routes) and lane_frame_data[52] setup by
+# 38.4 ps (+28.3 ps). A level that names clock_layer_capacitance estimates its global routes twice, with the clock
+# and with the signal figures, takes the clock nets' parasitics from the first (scripts/spef_merge.py) and reads the
+# result back at every corner. Clock nets that match clock_signal_like keep the signal figure.
+proc set_capacitance {values} {
+  set scene [lindex [sta::scenes] 0]
+  foreach {name capacitance} $values {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set resistance [expr {[est::layer_resistance $layer $scene] * [sta::resistance_sta_ui 1.0] / [sta::distance_sta_ui 1.0]}]
+    set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+  }
+}
+
+proc estimate_routes {} {
+  global build_dir layer_capacitance clock_layer_capacitance clock_signal_like
+  if {![info exists clock_layer_capacitance]} {
+    estimate_parasitics -global_routing
+    return
+  }
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [sta_name $net]
+    set signal_like 0
+    foreach pattern $clock_signal_like {
+      if {[string match $pattern $name]} {
+        set signal_like 1
+      }
+    }
+    if {!$signal_like} {
+      lappend clock_nets $name
+    }
+  }
+  set stream [open $build_dir/6_1_clock_nets.txt w]
+  puts $stream [join $clock_nets \n]
+  close $stream
+  set_capacitance $clock_layer_capacitance
+  estimate_parasitics -global_routing -spef_file $build_dir/6_1_clock.spef
+  set_capacitance $layer_capacitance
+  estimate_parasitics -global_routing -spef_file $build_dir/6_1_signal.spef
+  foreach scene [sta::scenes] {
+    exec python3 scripts/spef_merge.py $build_dir/6_1_signal_$scene.spef $build_dir/6_1_clock_$scene.spef \
+      $build_dir/6_1_clock_nets.txt $build_dir/6_1_merged_$scene.spef >@stdout 2>@stderr
+    read_spef -corner $scene $build_dir/6_1_merged_$scene.spef
+  }
+  foreach file [glob -nocomplain $build_dir/6_1_clock_*.spef $build_dir/6_1_signal_*.spef \
+      $build_dir/6_1_merged_*.spef] {
+    file delete $file
+  }
+}
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
@@ -41,7 +98,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_co
 # TIMING ON GLOBAL ROUTES
 # The lane does not repair here: a second global route after repair, whole or incremental, did not converge on it
 # within half an hour, so the clock tree stage's repair, with its hold margin, is its last before routing.
-estimate_parasitics -global_routing
+estimate_routes
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -131,7 +188,7 @@ if {[info exists repair_after_global_route] && [llength $repair_after_global_rou
       detailed_placement
       global_route -start_incremental
       global_route -end_incremental -allow_congestion {*}$route_args
-      estimate_parasitics -global_routing
+      estimate_routes
     }
   }
   global_route -start_incremental
@@ -143,6 +200,12 @@ if {[info exists repair_after_global_route] && [llength $repair_after_global_rou
   }
   if {"setup" in $repair_after_global_route} {
     repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $global_route_setup_margin
+  }
+  # The repair left the broadcast to lane 0 behind strings of BUFx2 cells on 100 um segments, with setup 7.5 ps under
+  # its margin (run T22), where the ECO's sizing by steps later gained up to 60 ps on the routed database. A level
+  # that sets global_route_sizing sizes those paths here, so that the first detailed route has them.
+  if {[info exists global_route_sizing] && $global_route_sizing} {
+    puts "sizing on the global routes: [llength [lsort -unique [size_setup_paths $global_route_setup_margin]]] cells"
   }
   if {"hold" in $repair_after_global_route} {
     unset_dont_use [get_lib_cells $hold_cells]
@@ -164,7 +227,7 @@ if {[info exists repair_after_global_route] && [llength $repair_after_global_rou
     global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_1_congestion.rpt -verbose \
       {*}$route_args
   }
-  estimate_parasitics -global_routing
+  estimate_routes
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
@@ -176,7 +239,7 @@ if {[info exists repair_after_global_route] && [llength $repair_after_global_rou
 repair_antennas
 check_antennas
 
-estimate_parasitics -global_routing
+estimate_routes
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

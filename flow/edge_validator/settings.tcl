@@ -56,6 +56,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_cluster_minimum 200  ;# the builder clusters the sinks of larger nets only
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_span 45         ;# um over which a leaf buffer of the builder moves to the middle (clock_tree.tcl)
 set clock_driver_span 60       ;# um between the farthest loads of one driver above our own leaves
 set clock_slew_target 40       ;# ps at SS on placement estimates, for the gates and the trees below the branches
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
@@ -90,3 +91,12 @@ set global_route_setup_margin 30
 # platform's figures put the frame broadcast's M6 nets at about two thirds of their extracted capacitance, so the
 # repair left BUFx2 cells on 100 um segments, and setup went from +12.8 ps on global routes to -159.6 ps routed.
 set layer_capacitance {M2 0.158 M3 0.160 M4 0.192 M5 0.177 M6 0.243 M7 0.169}
+
+# Clock nets on global routes (global_route.tcl), from run T22's final DEF and SPEF: the median of the 77 clock nets
+# that run mostly on M6. Other layers carry too few clock nets for a figure of their own and keep the signal figures.
+# The lane trunk runs in the channel beside the lanes' data buses and extracts like them (0.25 fF/um).
+set clock_layer_capacitance {M2 0.158 M3 0.160 M4 0.192 M5 0.177 M6 0.147 M7 0.169}
+set clock_signal_like {clock_trunk_*}
+
+# Sizing by steps on the global routes after the repair (global_route.tcl)
+set global_route_sizing 1
