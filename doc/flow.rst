@@ -286,7 +286,6 @@ Top
 - The ``cfg_clk`` gate hangs directly on one ``BUFx16f`` on the clock pin's net, with the ungated branches and the enable registers, and its domain's delay is in the chains of its own branches. A generated clock takes the slow corner's latency up to its gate at every corner of a session that loads several, so with a chain ahead of the gate (run T5) the repair after the tree saw the configuration registers 200 ps late at FF and chased hold misses that no single corner has.
 - Before the groups are formed, each unit gate below the block gate or the ``cfg_clk`` gate, nested gates included, moves to the middle of the bounding box of the sinks that it clocks, because its own tree is larger than the wire from its feed. Placement had put the kinematics engine's largest gate at the west end of its registers, which spread over 340 um once the sine table stood at the east end, and the far ones arrived at 609 ps (run T9). The builder starts its tree at that middle, and from the sinks' centroid the ``ICGx2`` gates drove up to 58 um of wire to it, with 60 to 103 ps of slew (run T14). The gates on the ungated root stay beside their enable logic.
 - The builder clusters sinks only on nets of more than 200 sinks. On smaller nets it hangs the registers on the branch points of an H-tree over their bounding box, and where they lie in clumps, one branch point fed clumps up to 118 um away through its repair's wire buffers (run T14: 94 to 200 ps of slew and 60 to 90 ps late). A unit gate with 2 to 200 sinks spread over more than 30 um therefore gets a tree of our own: ``BUFx12f`` leaves at the centres of clusters of at most 20 sinks within 30 um (a cluster is split at its widest gap when that is wider than half a cluster), and above them ``BUFx16f`` drivers that halve the set of leaves until each driver's loads lie within 60 um, with the same number of drivers above every leaf.
-- Right after the builder, the buffer of each leaf whose registers spread over more than 45 um (``clock_leaf_span``) moves to the middle of their bounding box. The builder's clusters can stretch along a row of registers beyond the 30 um asked for, with the buffer near one end: on run T22 five leaves of the kinematics engine's largest gate spanned 91 to 121 um, one driven from 92 um away from its farthest register, and two registers saw 64.3 ps of clock slew at TT in sign-off against 60, behind ``BUFx24`` drivers that the sizing could not take further. On T22's placement the step moves 28 leaf buffers. A trial that split such leaves into compact clusters with buffers of their own was dropped: the split leaves came up to 47 ps before the other leaves of their gate at SS, and the core gates' registers spread over 72.6 ps instead of 51.1.
 - After the builder, each unit gate (up to ``ICGx5``) and each buffer of the trees below the branches is sized up, in up to three passes, until the slew at the pins that it drives is at most 40 ps at SS on placement estimates. The builder's ``BUFx8`` leaves with 25 to 32 fF had given 60 to 82 ps at their registers. Chain and pad buffers keep their size.
 - The builder runs on every feed buffer's net and every unit gate's net, without its latency balancing. That balancing took the top's registers to the lanes through the builder's own trunk, and it found no arrival at the registers behind the ``cfg_clk`` gate (``CTS-0179``) and delayed them by 400 ps. The unit gates are held in place while it runs, since its copies of a gate were left with an open clock input.
 

@@ -464,49 +464,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -clk_nets $tree_nets -no_insertion_delay -repair_clock_nets
 
-# WIDE LEAVES
-# The builder's sink clusters can stretch along a row of registers beyond the diameter asked for, with the leaf
-# buffer near one end. On run T22 five leaves of the kinematics engine's largest gate spanned 91 to 121 um, one of
-# them driven from 92 um away from its farthest register, and two of their registers saw 64.3 ps of clock slew at TT
-# in sign-off against 60, behind BUFx24 drivers that could not be sized further. The buffer of a leaf whose registers
-# spread over more than clock_leaf_span moves to the middle of their bounding box, which halves its longest branch.
-# Split into compact clusters with buffers of their own instead, the split leaves arrived up to 47 ps before the
-# others of their gate at SS on T22's placement, and the core gates' registers spread over 72.6 ps instead of 51.1.
-proc centre_wide_leaves {} {
-  set moved 0
-  foreach net [$::block getNets] {
-    if {![string match clknet_*leaf* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        set leaf 0
-        break
-      }
-      # The builder's dummy loads are buffers that drive nothing.
-      if {[regexp {^(BUF|INV|HB)} $master]} continue
-      lappend sinks $iterm
-    }
-    if {!$leaf || [llength $sinks] < 2} continue
-    set points [points $sinks]
-    if {[spread $points] <= $::clock_leaf_span} continue
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    [$driver getInst] setLocation [microns $x] [microns $y]
-    incr moved
-  }
-  puts "wide leaves centred: $moved"
-}
-if {[info exists clock_leaf_span]} {
-  centre_wide_leaves
-}
-
 # Our own buffers were fixed so that the builder would neither copy nor move them. Legalize them with the tree.
 foreach inst [concat $own_buffers $unit_gates] {
   $inst setPlacementStatus PLACED

@@ -56,7 +56,6 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_cluster_minimum 200  ;# the builder clusters the sinks of larger nets only
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
-set clock_leaf_span 45         ;# um over which a leaf buffer of the builder moves to the middle (clock_tree.tcl)
 set clock_driver_span 60       ;# um between the farthest loads of one driver above our own leaves
 set clock_slew_target 40       ;# ps at SS on placement estimates, for the gates and the trees below the branches
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
