@@ -98,8 +98,9 @@ T22's one: the grid loader's beat gate twice (its port registers sat 53.5 to 75.
 edge ports' two gates once each. The grid loader's data then missed setup into lane 3 by up to 92.2 ps, and after
 the round's sizing 61 endpoints were still below zero in the stage's estimate (39 of them lane 3's grid inputs,
 worst -64.9 ps). The centred leaves of the kinematics engine's largest gate still read 60.3 to 66.8 ps at SS. The
-round changed 835 cells (355 hold endpoints, against T22's 842) and its whole route was still running when this
-record was written. The tree step is taken out again (commit 9cc0eeb); T24 starts from T22's tree.
+round changed 835 cells (355 hold endpoints, against T22's 842). Its whole route (every signal net from its guides)
+was stopped after three passes, 21,090, 3,197 and 2,410 violations in 1 h 6 min, since it held 23 GB beside T24's
+detailed route; T23 has no final database. The tree step is taken out again (commit 9cc0eeb); T24 starts from T22's tree.
 
 Run T24: T22's tree with the new global route stage
 ---------------------------------------------------
