@@ -374,7 +374,7 @@ The lane runs two rounds and the top one, since each round's detailed route walk
 - Router markers (top, ``eco_reroute_markers``). Every signal net that a marker of the last detailed route names loses its wires and is routed again.
 - Port gates (top, ``eco_port_gate_clock``). Sign-off holds every port register within 50 ps of the mean arrival over all registers of the clock, each taken midway between its early and late arrival. The stage measures them the same way, with the port budget helper that the SDC sources, and puts a ``BUFx4`` ahead of each unit gate whose earliest port register lies more than 38 ps below the mean at any corner, one a pass, while its latest stays inside that window. On run T19 the edge port's two gates (492 registers) sat 57.4 ps below the mean at SS. The stage used to pad every port gate to the latest one's mean, which on run T17 slowed the grid loader's gate and cost its data into lane 3 setup.
 - Clock pins over 55 ps at the slowest corner. Registers on a branch of the tree get a ``BUFx4`` of their own, a leaf buffer more than 30 um from its sinks moves to their middle, and any other driver is sized up until its sinks are under the limit.
-  The top, with its single round, sizes drivers (``eco_clock_sizing_only``), and moves a driver that the largest size leaves over the limit to the middle of its sinks only when that is at most 45 um away (``eco_clock_move_limit``). On run T22 two registers of the kinematics engine read 64.3 ps at TT in sign-off against 60, on a leaf whose ``BUFx24`` stood 92 um from its farthest register. A new or moved clock cell has no extraction until its round is routed, so the round's own repairs cannot see what it does to skew. On run T12 a leaf buffer moved 138 um, and its registers' clock came 206 ps later once routed, which made the round's worst hold miss.
+  The top, with its single round, only sizes drivers (``eco_clock_sizing_only``). A new or moved clock cell has no extraction until its round is routed, so the round's own repairs cannot see what it does to skew. On run T12 a leaf buffer moved 138 um, and its registers' clock came 206 ps later once routed, which made the round's worst hold miss.
 - Slew, capacitance and fanout (top, ``eco_repair_design``), by the resizer's ``repair_design`` on placement estimates, since on extracted wires alone it buffers almost nothing.
 - Slew over 90% of the library's limit, by sizing up the driver.
 - Setup under 20 ps (top, ``eco_repair_setup``). The cells of each such path are sized up a step at a time from the endpoint back while the endpoint gains. The sizing is shared with the global route stage (``flow/sizing.tcl``).

@@ -271,18 +271,6 @@ proc repair_clock_pins {} {
     }
     puts [format "clock net %s: %s from %s to %s, %.1f ps" $name [$inst getName] $from [[$inst getMaster] getName] \
       $worst]
-
-    # A level that sets eco_clock_move_limit moves a driver that sizing left over the limit to the middle of its
-    # sinks, when that is at most this far. On run T22 two registers of the kinematics engine read 64.3 ps at TT in
-    # sign-off against 60, on a leaf whose BUFx24 stood 92 um from its farthest register, near one end of a row of
-    # registers 111 um long.
-    if {$worst > $eco_clock_slew_limit && $sizing_only && [info exists ::eco_clock_move_limit] \
-        && $distance > 1.0 && $distance <= $::eco_clock_move_limit} {
-      set scale [[ord::get_db_block] getDbUnitsPerMicron]
-      $inst setLocation [expr {round($sink_x * $scale)}] [expr {round($sink_y * $scale)}]
-      mark_changed $inst
-      puts [format "clock net %s: %s moves %.1f um to its %d sinks" $name [$inst getName] $distance [llength $sinks]]
-    }
   }
 }
 

@@ -15,11 +15,8 @@ set eco_clock_slew_limit 55
 # Registers that hang on a branch of the tree get a buffer of this size beside them.
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
 
-# The top has one round, so its clock pins are mended by sizing, and a driver that the largest size leaves over the
-# limit moves to the middle of its sinks only when that is at most 45 um away. Run T12's leaf buffer that moved 138 um
-# came 206 ps later once routed, which the round's own repairs could not see; they can't see a short move either.
+# The top has one round, so its clock pins are mended by sizing alone.
 set eco_clock_sizing_only 1
-set eco_clock_move_limit 45  ;# um
 
 # Run T11's detailed route ended with one M4 spacing marker between a clock net and a VDD strap.
 set eco_reroute_markers 1
