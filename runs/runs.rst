@@ -443,3 +443,30 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0 router markers after the first route; 762 after the ECO, none of them a violation in sign-off (routing,
        DRC on 378 windows and LVS pass); SIGNOFF FAIL on slack, electrical, clocks and record
      - ``clean_make_1.rst``
+   * - T23
+     - top
+     - as T11 (T22's synthesis and placement)
+     - by hand at 12 threads: tree with the builder's wide leaves centred, global route with the clock nets' own
+       capacitance and sizing, detailed route, ECO round; its whole route stopped after three passes (2,410
+       violations) to free memory
+     - as T11
+     - not reached
+     - -34.7 at global route (merged estimate), -51.9 routed (ECO stage's report)
+     - -727.4 at global route
+     - -29.4 at FF routed (153 endpoints)
+     - 0
+     - 0 router markers after the first route (51 min); ECO route not finished
+     - ``top_route_23.rst``
+   * - T24
+     - top
+     - as T11 (T22's synthesis, placement, tree and repair)
+     - by hand at 12 threads: global route with the clock nets' own capacitance and sizing, detailed route; ECO
+       round started, not finished
+     - as T11
+     - not reached
+     - -23.0 at global route (merged estimate), -24.6 routed (ECO stage's report)
+     - -40.5 at global route
+     - -24.5 at FF routed (120 endpoints)
+     - 0
+     - 0 router markers after the first route (69 min)
+     - ``top_route_23.rst``

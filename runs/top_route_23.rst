@@ -126,3 +126,59 @@ route stage at four threads (50 min, beside T23's ECO) and the detailed route at
    * - hold
      - -0.0 ps
      - +13.4 ps (122 hold cells)
+
+The detailed route took 69 min at 12 threads, part of it beside T23's ECO route: 21,310, 3,122, 2,586, 84, 9, 5, 5
+and 0 violations. Routed and extracted, the ECO stage's report before its round reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before the ECO
+     - T22
+     - T23
+     - T24
+   * - setup at SS
+     - -44.6 ps
+     - -51.9 ps
+     - -24.6 ps
+   * - hold at SS / FF
+     - -9.1 / -21.0 ps
+     - -22.7 / -29.4 ps
+     - -9.8 / -24.5 ps
+   * - hold endpoints below 0
+     - 308
+     - 153
+     - 120
+   * - pins over their slew limit
+     - 31
+     - 18
+     - 30
+   * - clock pin slew at TT, worst
+     - 72.2 ps
+     - 60.9 ps
+     - 67.9 ps
+   * - ECO port gate pads
+     - 1
+     - 4
+     - 1
+
+.. image:: images/top_route_t24.png
+
+T24 is routed with no marker and gains 20 ps of setup over T22 before any ECO, with fewer than half of T22's hold
+endpoints below zero. The merged estimate still reads hold 38 ps better than the routed database at FF (+13.4 against
+-24.5 ps), so the clock estimate on the global routes is not yet right. Its ECO round was started with the committed
+stage of commit ec91559, which also moved a clock driver that the largest size left over the limit to its sinks'
+middle. On T24 the four such drivers stood 1.2 to 2.5 um from that middle: the leaves of the kinematics engine's
+largest gate keep most registers near their ``BUFx24`` and a few about 90 um away (74.3 ps at SS on
+``clknet_leaf_0__47778_``). The move was taken out again (commit 8550d70); those far registers need a leaf of their
+own in the tree stage. The ECO round was still running when this session landed, so T24 has no final database and
+no sign-off.
+
+Not done
+--------
+
+- No sign-off ran on T23 or T24, and neither has a final database. The lane was not run again.
+- The merged estimate's remaining gap (hold at FF 38 ps better than routed on T24) is not traced.
+- The flat insertion skew is not addressed: the lane's own tree spreads its registers over 87 ps at SS
+  (``min_clock_tree_path`` 216.1 ps, ``max_clock_tree_path`` 303.1 ps in L7's slow view), which leaves 13 ps of the
+  100 ps skew limit for the trunk and the top.
