@@ -6,6 +6,8 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 **The design is not signed off.** The first clean `make signoff` (runs L7 and T22, from commit `327a571` on a fresh clone, record `clean_make_1.rst`) signed the lane off whole (SIGNOFF PASS) 57 minutes after it started, and brought the top to its final database in 3 h 54 min with its GDS, views and own checks. The top's first detailed route left no marker, but its ECO round's route stopped on a pin without access point (`DRT-1231`, the third time on the third run) and the whole route that followed left 762 markers, most of them in the channel above the lanes where the round's delay cells stand. Sign-off reads none of those markers as a violation: T22's whole sign-off passes routing, DRC and LVS, and ends `SIGNOFF FAIL` on setup (-24.5 ps at SS on 6 endpoints of the frame broadcast), 14 lane inputs over their slew limit, 2 clock pins 4.3 ps over 60 ps at TT, and the stale figures of `runs/signoff.csv`. See "Status" below.
 
+Since then the global route stage times the clock nets with their own wire capacitance (T22's clock nets extract at about 0.15 fF/um on M6, the broadcast's buses at 0.24) and sizes the worst paths after its repair. On T22's tree (run T24, by hand, record `top_route_23.rst`) the routed top reads -24.6 ps of setup before any ECO, against -44.6 ps on T22, with 120 hold endpoints below zero against 308. T24's ECO and sign-off have not run, and the next clean `make signoff` has not been made.
+
 ## Targets and results
 
 Figures come from the runs in `runs/` (SS with 5% derates, 10% on the memories, and 30 ps of uncertainty) and from sign-off's function checks on the RTL. Memory timing rests on the typical-only SRAM views, so every slack, power and drop figure here is an estimate.
@@ -55,15 +57,15 @@ CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-sta
 Open, each with its row in the sign-off pending list:
 
 - Top routing, which has no pending row since T22's sign-off passes it. T19's router stopped after five passes with three M3 markers, one of them a short to VDD. T20's ECO round changed 993 cells, and its detailed route stopped twice in the third pass on two pins of unchanged cells without access points (`DRT-1231`). The stage then routed every signal net from its guides, which left 631 markers, 327 of them on clock nets. The cause is not found (record of run T20). T22's first route left no marker; its ECO round (1,070 cells) stopped the same way on a third pin, and the whole route left 762 markers, 608 of them between y = 200 and 240 um, where 722 of the round's 938 delay cells stand in the channel above the lanes. Sign-off's routing check finds no open, short or rule violation among them, and its LVS and DRC (378 windows) pass (record of the clean make run), so the routing row is gone from the pending list.
-- Top setup. T19 misses by 52.5 ps on 22 endpoints of the frame broadcast to lane 0. T20's setup sizing takes it to -17.0 ps in the final stage's report (TNS -24.7 ps). Earlier runs lost setup between the global routes and the routed database because the platform's wire capacitance was too light on the broadcast's M6 buses. The global routes now use the capacitance measured on the top's own extraction (record of run T19). T22 reads -12.2 ps at global route, -44.6 ps routed and -24.5 ps after the ECO, the sign-off figure too (6 endpoints, frame_data[104] into lane 0).
+- Top setup. T19 misses by 52.5 ps on 22 endpoints of the frame broadcast to lane 0. T20's setup sizing takes it to -17.0 ps in the final stage's report (TNS -24.7 ps). Earlier runs lost setup between the global routes and the routed database because the platform's wire capacitance was too light on the broadcast's M6 buses. The global routes now use the capacitance measured on the top's own extraction (record of run T19). T22 reads -12.2 ps at global route, -44.6 ps routed and -24.5 ps after the ECO, the sign-off figure too (6 endpoints, frame_data[104] into lane 0). T24, with the clock nets' own capacitance on the global routes, reads -23.0 ps there (merged estimate) and -24.6 ps routed before its ECO (record of runs T23 and T24).
 - Top hold. T19 misses by 30.5 ps at FF on 307 endpoints, the broadcast registers and scan inputs into lanes 0 and 1, whose clock pins the routed trunk reaches late at FF (229.5 ps of slew at the trunk's west buffer). T20's delay cells at the lanes' inputs leave no endpoint below zero in the ECO stage's report (+8.2 ps at FF), and T22's too (+9.5 ps at FF; hold passes in its sign-off).
-- Top clocks. Sign-off's clocks check passes on T20 (port skew 33.8 ps at SS against 50; T19 57.4 ps), since the ECO stage now pads the edge port's gates against sign-off's own measure. The flat insertion skew on `clk` still misses at SS (see the table). On T22 the check fails on 2 of 6,252 clock pins at 64.3 ps of slew at TT against 60 (the ECO mends the top's clock pins by sizing only); port skew passes.
+- Top clocks. Sign-off's clocks check passes on T20 (port skew 33.8 ps at SS against 50; T19 57.4 ps), since the ECO stage now pads the edge port's gates against sign-off's own measure. The flat insertion skew on `clk` still misses at SS (see the table). On T22 the check fails on 2 of 6,252 clock pins at 64.3 ps of slew at TT against 60 (the ECO mends the top's clock pins by sizing only); port skew passes. The leaves of the kinematics engine's largest gate keep most registers near their `BUFx24` and a few about 90 um away; moving the leaf buffers to the middle of their registers (run T23) or to their sinks' mean position (T24's ECO) did not mend them, so the far registers need a leaf of their own.
 - Electrical. T20 has 17 lane inputs over the lanes' 100 ps slew limit at SS behind the ECO's delay cells, worst 137.1 ps (T19: 14 pins, worst 338.5 ps against 320 ps). T22 has 14 pins over at SS in sign-off, worst `u_lane0/grid_write_data[105]` at 140.2 ps.
 - Flat timing. On T20 with L6, setup misses by 17.0 ps at SS on the broadcast, and hold passes at every corner in both modes (T19: -33.2 ps at FF). On T22 with L7, setup misses by 24.5 ps at SS (TNS -302.8 ps) and hold passes at every corner in both modes. Flat insertion on `clk` is 609.3 ps with 134.9 ps of skew at SS, and the skew also misses at TT (109.9 ps) and FF (105.5 ps).
 - Sign-off's record: the top's figures in `runs/signoff.csv` are an early run's, and only a whole sign-off with `--record` rewrites them; T22's was make's, without it.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of runs T19, T20 and T21, and of the clean make run (L7, T22) give the causes and what was not done.
+The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of runs T19, T20 and T21, of the clean make run (L7, T22) and of runs T23 and T24 give the causes and what was not done.
 
 Release 1.0 has not been made. The first clean `make signoff` from a fresh checkout has been run (record `clean_make_1.rst`): on this machine the lane took 57 minutes to SIGNOFF PASS and the top 3 h 54 min to its final database, 1 h 24 min of it in the ECO stage, whose incremental route stops on `DRT-1231` and is then routed whole. A make race stopped the top's GDS in that run (fixed since), so the GDS, its check and the top's sign-off were run by hand with make's own commands. The top does not sign off, so the run is no release.
 
