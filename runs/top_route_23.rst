@@ -171,13 +171,27 @@ stage of commit ec91559, which also moved a clock driver that the largest size l
 middle. On T24 the four such drivers stood 1.2 to 2.5 um from that middle: the leaves of the kinematics engine's
 largest gate keep most registers near their ``BUFx24`` and a few about 90 um away (74.3 ps at SS on
 ``clknet_leaf_0__47778_``). The move was taken out again (commit 8550d70); those far registers need a leaf of their
-own in the tree stage. The ECO round was still running when this session landed, so T24 has no final database and
-no sign-off.
+own in the tree stage. That first ECO session was stopped to make room for a CI dry run, and the round was started
+again with the committed stage (8550d70) at eight threads. Its repairs, in the stage's own estimate:
+
+- port gates: the grid loader's beat gate padded once, as on T22;
+- setup: 270 endpoints under the 20 ps margin; after sizing, 8 are still below zero, all of them lane 3's grid inputs
+  (worst ``u_lane3/grid_write_data[47]`` at -39.0 ps, from -44.8 ps). The beat gate's pad delays the registers that
+  drive those inputs across the die, so the port registers' skew and this path pull against each other;
+- hold: 577 endpoints under their margins (248 of the top, 162 of lane 0's inputs, 167 of lane 1's; T22 842), 106 of
+  them below zero, the worst at the queue memory's ``wd_in[244]`` at -24.5 ps (a memory with a typical-only view);
+  576 got delay cells, and one lane input (``u_lane0/grid_write_data[105]``, +18.7 ps) was left as it was because a
+  delay cell would have taken it over the lanes' slew limit;
+- the round changed 886 cells, and 5,655 nets were to be routed again.
+
+The session landed before that route, so T24 has no final database and no sign-off. ``build/t26`` keeps its routed
+database.
 
 Not done
 --------
 
 - No sign-off ran on T23 or T24, and neither has a final database. The lane was not run again.
+- The conflict between the beat gate's port skew and lane 3's grid inputs is not resolved.
 - The merged estimate's remaining gap (hold at FF 38 ps better than routed on T24) is not traced.
 - The flat insertion skew is not addressed: the lane's own tree spreads its registers over 87 ps at SS
   (``min_clock_tree_path`` 216.1 ps, ``max_clock_tree_path`` 303.1 ps in L7's slow view), which leaves 13 ps of the
