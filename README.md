@@ -6,7 +6,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 **The design is not signed off.** The first clean `make signoff` (runs L7 and T22, from commit `327a571` on a fresh clone, record `clean_make_1.rst`) signed the lane off whole (SIGNOFF PASS) 57 minutes after it started, and brought the top to its final database in 3 h 54 min with its GDS, views and own checks. The top's first detailed route left no marker, but its ECO round's route stopped on a pin without access point (`DRT-1231`, the third time on the third run) and the whole route that followed left 762 markers, most of them in the channel above the lanes where the round's delay cells stand. Sign-off reads none of those markers as a violation: T22's whole sign-off passes routing, DRC and LVS, and ends `SIGNOFF FAIL` on setup (-24.5 ps at SS on 6 endpoints of the frame broadcast), 14 lane inputs over their slew limit, 2 clock pins 4.3 ps over 60 ps at TT, and the stale figures of `runs/signoff.csv`. See "Status" below.
 
-Since then the global route stage times the clock nets with their own wire capacitance (T22's clock nets extract at about 0.15 fF/um on M6, the broadcast's buses at 0.24) and sizes the worst paths after its repair. On T22's tree (run T24, by hand, record `top_route_23.rst`) the routed top reads -24.6 ps of setup before any ECO, against -44.6 ps on T22, with 120 hold endpoints below zero against 308. T24's ECO and sign-off have not run, and the next clean `make signoff` has not been made.
+Since then the global route stage times the clock nets with their own wire capacitance (T22's clock nets extract at about 0.15 fF/um on M6, the broadcast's buses at 0.24) and sizes the worst paths after its repair. On T22's tree (run T24, by hand, record `top_route_23.rst`) the routed top reads -24.6 ps of setup before any ECO, against -44.6 ps on T22, with 120 hold endpoints below zero against 308. T24's ECO round has not been routed, T24 has no sign-off, and the next clean `make signoff` has not been made.
 
 ## Targets and results
 
