@@ -164,8 +164,7 @@ module edge_validator (
   logic                  edges_in_flight;
   logic                  core_idle;
   logic                  core_drained;
-  logic                  cancel_valid;
-  logic [3:0]            cancel_tag;
+  logic [15:0]           cancel_mask;
   logic                  release_valid;
   logic [3:0]            release_tag;
   logic [15:0]           cancelled_edges;
@@ -347,8 +346,7 @@ module edge_validator (
     .issue_tag           (issue_tag),
     .finish_valid        (finish_valid),
     .finish_tag          (finish_tag),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .record_returned     (record_returned),
     .drop_valid          (drop_valid),
     .drop_lane           (drop_lane),
@@ -374,8 +372,7 @@ module edge_validator (
     .link_offset_y       (copy_link_offset_y),
     .link_offset_z       (copy_link_offset_z),
     .link_twist          (copy_link_twist),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .table_write_request (table_write_request),
@@ -413,7 +410,7 @@ module edge_validator (
     .memory_write_data    (memory_write_data),
     .sphere_write_done    (sphere_write_done),
     .grid_active          (grid_active),
-    .cancel_valid         (cancel_valid),
+    .cancel_mask          (cancel_mask),
     .release_valid        (release_valid),
     .lane_reset           (lane_reset),
     .lane_wake            (lane_wake),
@@ -442,8 +439,7 @@ module edge_validator (
     .frame_link          (lane_frame_link[0]),
     .frame_tag           (lane_frame_tag[0]),
     .frame_data          (lane_frame_data[0]),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .sphere_write_valid  (sphere_write_valid),
@@ -476,8 +472,7 @@ module edge_validator (
     .frame_link          (lane_frame_link[1]),
     .frame_tag           (lane_frame_tag[1]),
     .frame_data          (lane_frame_data[1]),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .sphere_write_valid  (sphere_write_valid),
@@ -510,8 +505,7 @@ module edge_validator (
     .frame_link          (lane_frame_link[2]),
     .frame_tag           (lane_frame_tag[2]),
     .frame_data          (lane_frame_data[2]),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .sphere_write_valid  (sphere_write_valid),
@@ -544,8 +538,7 @@ module edge_validator (
     .frame_link          (lane_frame_link[3]),
     .frame_tag           (lane_frame_tag[3]),
     .frame_data          (lane_frame_data[3]),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .sphere_write_valid  (sphere_write_valid),
@@ -598,8 +591,7 @@ module edge_validator (
     .edges_in_flight     (edges_in_flight),
     .core_idle           (core_idle),
     .core_drained        (core_drained),
-    .cancel_valid        (cancel_valid),
-    .cancel_tag          (cancel_tag),
+    .cancel_mask         (cancel_mask),
     .release_valid       (release_valid),
     .release_tag         (release_tag),
     .cancelled_edges     (cancelled_edges),
@@ -641,18 +633,19 @@ module edge_validator (
   );
 
   // CANCEL TIMING
-  // A collision's cancel leaves the collector one cycle after the record is
-  // captured above the lane, unless its edge was cancelled before or a lower
-  // lane's collision of another edge goes out first.
-  function automatic logic collision_below(input int lane_index);
-    collision_below = 1'b0;
-    for (int m = 0; m < lane_index; m++) begin
-      if (lane_record_valid[m] && lane_record_collided[m]
-          && (lane_record_tag[m] >> 5) != (lane_record_tag[lane_index] >> 5)) begin
-        collision_below = 1'b1;
+  // Every collided record of an edge that is not yet cancelled, in any lane
+  // and cycle, puts its edge's cancel out of the collector two cycles after
+  // it leaves the lane, and no other cancel goes out.
+  logic [15:0] collided_edges;
+
+  always_comb begin
+    collided_edges = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_record_valid[l] && lane_record_collided[l]) begin
+        collided_edges[lane_record_tag[l][8:5]] = 1'b1;
       end
     end
-  endfunction
+  end
 
   // The checks start after the first core reset, since the records and cancels hold their power-up state
   // until the reset has passed the synchronizer. Only the checks read the flag, so synthesis removes it.
@@ -664,11 +657,8 @@ module edge_validator (
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_cancel_timing
-    assert property (@(posedge core_clock) disable iff (core_reset || !core_reset_seen)
-      !$past(lane_record_valid[l] && lane_record_collided[l] && !collision_below(l), 2)
-      || (cancel_valid && cancel_tag == $past(lane_record_tag[l][8:5], 2))
-      || (|(($past(cancelled_edges, 1) >> $past(lane_record_tag[l][8:5], 2)) & 16'd1)));
-  end
+  assert property (@(posedge core_clock) disable iff (core_reset || !core_reset_seen)
+    $past(core_reset, 1) || $past(core_reset, 2)
+    || cancel_mask == ($past(collided_edges, 2) & ~$past(cancelled_edges, 1)));
 
 endmodule

@@ -21,7 +21,7 @@ module frame_broadcast (
 
   // OTHER LANE INPUTS
   input  logic                  grid_active,
-  input  logic                  cancel_valid,
+  input  logic [15:0]           cancel_mask,
   input  logic                  release_valid,
 
   // LANE PORTS
@@ -115,7 +115,7 @@ module frame_broadcast (
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_wake[l] = frame_coming[l] | lane_frame_valid[l] | lane_reset[l] | grid_active
-                   | sphere_waiting | sphere_write_valid | cancel_valid | release_valid;
+                   | sphere_waiting | sphere_write_valid | (|cancel_mask) | release_valid;
     end
   end
 

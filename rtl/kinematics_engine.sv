@@ -18,8 +18,7 @@ module kinematics_engine (
   input  logic [6:0][1:0]         link_twist,
 
   // CANCEL AND RELEASE
-  input  logic                    cancel_valid,
-  input  logic [3:0]              cancel_tag,
+  input  logic [15:0]             cancel_mask,
   input  logic                    release_valid,
   input  logic [3:0]              release_tag,
 
@@ -232,7 +231,7 @@ module kinematics_engine (
   logic                           drop;
 
   function automatic logic edge_cancelled(input logic [3:0] edge_tag);
-    edge_cancelled = cancelled[edge_tag] || (cancel_valid && cancel_tag == edge_tag);
+    edge_cancelled = cancelled[edge_tag] || cancel_mask[edge_tag];
   endfunction
 
   // RING PHASE
@@ -256,9 +255,7 @@ module kinematics_engine (
     if (reset) begin
       cancelled <= '0;
     end else begin
-      if (cancel_valid) begin
-        cancelled[cancel_tag] <= 1'b1;
-      end
+      cancelled <= cancelled | cancel_mask;
       if (release_valid) begin
         cancelled[release_tag] <= 1'b0;
       end

@@ -18,8 +18,7 @@ module lane #(
   input  logic [191:0] frame_data,
 
   // CANCEL AND RELEASE
-  input  logic         cancel_valid,
-  input  logic [3:0]   cancel_tag,
+  input  logic [15:0]  cancel_mask,         // a bit per edge tag
   input  logic         release_valid,
   input  logic [3:0]   release_tag,
 
@@ -64,10 +63,9 @@ module lane #(
   logic       gate_enable;
   logic       held;
   logic       wake_q;
-  logic       cancel_valid_q;
-  logic [3:0] cancel_tag_q;
-  logic       release_valid_q;
-  logic [3:0] release_tag_q;
+  logic [15:0] cancel_mask_q;
+  logic        release_valid_q;
+  logic [3:0]  release_tag_q;
 
   // The gate is held open by a registered copy of the reset, so its enable
   // does not wait on the top's reset tree. The gated registers miss only the
@@ -81,19 +79,16 @@ module lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       wake_q <= 1'b0;
-      cancel_valid_q <= 1'b0;
+      cancel_mask_q <= '0;
       release_valid_q <= 1'b0;
     end else begin
       wake_q <= wake;
-      cancel_valid_q <= cancel_valid;
+      cancel_mask_q <= cancel_mask;
       release_valid_q <= release_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cancel_valid) begin
-      cancel_tag_q <= cancel_tag;
-    end
     if (release_valid) begin
       release_tag_q <= release_tag;
     end
@@ -101,7 +96,7 @@ module lane #(
 
   // LANE CLOCK GATE
   // The gate stays open while a cancelled tag is held, so no release is missed.
-  assign gate_enable = reset_q | wake_q | cancel_valid_q | held;
+  assign gate_enable = reset_q | wake_q | (|cancel_mask_q) | held;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -198,8 +193,7 @@ module lane #(
     .frame_slot          (frame_slot_q),
     .frame_link          (frame_link_q),
     .frame_tag           (frame_tag_q),
-    .cancel_valid        (cancel_valid_q),
-    .cancel_tag          (cancel_tag_q),
+    .cancel_mask         (cancel_mask_q),
     .release_valid       (release_valid_q),
     .release_tag         (release_tag_q),
     .collision_valid     (record_valid & record_collided),
@@ -232,6 +226,10 @@ module lane #(
   // No lookup of a cancelled edge is issued later than one cycle after the registered cancel.
   assert property (@(posedge lane_clock) disable iff (reset || !reset_seen)
     !(issue_valid[0] && issue_mark[0].read && cancelled_edges[slot_tag[issue_mark[0].slot][8:5]]));
+
+  // Every edge cancelled at the pins is held as cancelled two cycles later.
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    $past(reset, 1) || $past(reset, 2) || (($past(cancel_mask, 2) & ~cancelled_edges) == 16'd0));
 
   // FRAME MEMORIES
   logic [2:0][63:0] frame_read_data;
@@ -432,7 +430,7 @@ module lane #(
   // ACTIVITY
   assign held = pose_active | transform_active | queue_active | grant_active | (|pipe_active) | check_active
               | frame_valid_q | sphere_write_valid_q | grid_write_valid_q;
-  assign busy = held | cancel_valid_q;
+  assign busy = held | (|cancel_mask_q);
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 4'd0;

@@ -16,8 +16,7 @@ module pose_control
   input  logic [8:0]                         frame_tag,
 
   // REGISTERED CANCEL AND RELEASE
-  input  logic                               cancel_valid,
-  input  logic [3:0]                         cancel_tag,
+  input  logic [15:0]                        cancel_mask,
   input  logic                               release_valid,
   input  logic [3:0]                         release_tag,
 
@@ -168,7 +167,7 @@ module pose_control
 
   assign current_edge = slot_edge[current_slot];
   assign current_frames = slot_frames[current_slot];
-  assign cancel_hit = slot_cancelled[current_slot] | (cancel_valid & (cancel_tag == current_edge));
+  assign cancel_hit = slot_cancelled[current_slot] | cancel_mask[current_edge];
   assign collided = collision_valid & (collision_slot == current_slot);
   assign token = cancel_hit | pose_empty_q;
   assign pair = (SPHERES_PER_CYCLE == 2) & !token & (remaining > 8'd1);
@@ -298,12 +297,12 @@ module pose_control
       end else if (starts) begin
         slot_occupied[s] <= 1'b1;
         slot_frames[s] <= 7'd1;
-        slot_cancelled[s] <= cancelled_edges[new_edge] | (cancel_valid & (cancel_tag == new_edge));
+        slot_cancelled[s] <= cancelled_edges[new_edge] | cancel_mask[new_edge];
       end else begin
         if (frame_valid && frame_slot == 2'(s)) begin
           slot_frames[s] <= slot_frames[s] | (7'd1 << frame_link);
         end
-        if (cancel_valid && cancel_tag == slot_edge[s]) begin
+        if (cancel_mask[slot_edge[s]]) begin
           slot_cancelled[s] <= 1'b1;
         end
         if (finish && current_slot == 2'(s)) begin
@@ -318,7 +317,7 @@ module pose_control
     for (int e = 0; e < 16; e++) begin
       if (reset) begin
         cancelled_edges[e] <= 1'b0;
-      end else if (cancel_valid && cancel_tag == 4'(e)) begin
+      end else if (cancel_mask[e]) begin
         cancelled_edges[e] <= 1'b1;
       end else if (release_valid && release_tag == 4'(e)) begin
         cancelled_edges[e] <= 1'b0;

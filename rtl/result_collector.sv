@@ -35,8 +35,7 @@ module result_collector (
   output logic                core_drained,        // and out of reset
 
   // CANCEL AND RELEASE
-  output logic                cancel_valid,
-  output logic [3:0]          cancel_tag,
+  output logic [15:0]         cancel_mask,         // a bit per edge tag
   output logic                release_valid,
   output logic [3:0]          release_tag,
   output logic [15:0]         cancelled_edges,
@@ -70,11 +69,7 @@ module result_collector (
   logic [3:0]          group_fresh;         // a fresh record of the same edge this cycle
   logic [3:0]          writer;              // the one record that updates its edge's entry
   logic [3:0][15:0]    group_least;
-  logic                fresh_any;
-  logic [1:0]          fresh_first;
   logic [15:0]         fresh_edges;
-  logic [15:0]         pending_cancel;
-  logic [3:0]          pending_first;
 
   // UPDATE STAGE
   logic [3:0]          update_valid;
@@ -134,9 +129,9 @@ module result_collector (
   assign record_returned = captured_valid;
 
   // CANCEL
-  // A collision whose edge is not yet cancelled sends the cancel from this
-  // stage. When collisions of different edges arrive together, the lowest
-  // lane's goes first and the others wait one cycle each.
+  // Every collision whose edge is not yet cancelled sends its cancel from
+  // this stage, so collisions of up to four edges in one cycle all leave in
+  // the next.
   always_comb begin
     fresh  = '0;
     leader = '0;
@@ -172,46 +167,22 @@ module result_collector (
       writer[l] = fresh[l] || (leader[l] && !group_fresh[l]);
     end
 
-    fresh_any   = |fresh;
-    fresh_first = 2'd0;
     fresh_edges = '0;
-    for (int l = 3; l >= 0; l--) begin
-      if (fresh[l]) begin
-        fresh_first = 2'(l);
-      end
-    end
     for (int l = 0; l < 4; l++) begin
       if (fresh[l]) begin
         fresh_edges[captured_edge[l]] = 1'b1;
-      end
-    end
-
-    pending_first = 4'd0;
-    for (int t = 15; t >= 0; t--) begin
-      if (pending_cancel[t]) begin
-        pending_first = 4'(t);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cancel_valid    <= 1'b0;
+      cancel_mask     <= '0;
       cancelled_edges <= '0;
-      pending_cancel  <= '0;
     end else begin
-      cancel_valid <= fresh_any || (|pending_cancel);
-      if (fresh_any) begin
-        cancel_tag <= captured_edge[fresh_first];
-      end else if (|pending_cancel) begin
-        cancel_tag <= pending_first;
-      end
-
+      cancel_mask     <= fresh_edges;
       cancelled_edges <= (cancelled_edges | fresh_edges)
                        & ~({15'd0, release_valid} << release_tag);
-      pending_cancel  <= (pending_cancel | fresh_edges)
-                       & ~({15'd0, fresh_any} << captured_edge[fresh_first])
-                       & ~({15'd0, !fresh_any} << pending_first);
     end
   end
 
@@ -303,14 +274,15 @@ module result_collector (
 
   // COMPLETION
   // An edge completes once the scheduler is done with it, every pose issued
-  // has come back, its cancel has gone out and no frame of it is left in the
-  // engine. Only then is the result written and the tag released.
+  // has come back and no frame of it is left in the engine. Only then is the
+  // result written and the tag released. A cancel leaves a cycle before the
+  // record that raised it is counted, so it always goes out first.
   always_comb begin
     complete       = '0;
     complete_first = 4'd0;
     for (int t = 0; t < 16; t++) begin
       complete[t] = entry_active[t] && entry_finished[t] && entry_outstanding[t] == 5'd0
-                  && !pending_cancel[t] && !engine_busy_tags[t]
+                  && !engine_busy_tags[t]
                   && !(writer_state != WRITER_IDLE && writer_tag == 4'(t));
     end
     for (int t = 15; t >= 0; t--) begin
@@ -386,7 +358,7 @@ module result_collector (
   assign core_drained    = core_idle && !reset;
 
   assign active = edges_in_flight | (|captured_valid) | (|update_valid) | (|busy_captured)
-                | cancel_valid | release_valid | (|pending_cancel) | (writer_state != WRITER_IDLE)
+                | (|cancel_mask) | release_valid | (writer_state != WRITER_IDLE)
                 | result_write_valid;
 
 endmodule

@@ -30,8 +30,7 @@ module sample_scheduler (
   output logic [3:0]       finish_tag,
 
   // CANCEL
-  input  logic             cancel_valid,
-  input  logic [3:0]       cancel_tag,
+  input  logic [15:0]      cancel_mask,
 
   // CREDITS
   input  logic [3:0]       record_returned,
@@ -233,7 +232,7 @@ module sample_scheduler (
   // One multiplier serves the seven joints of a pose in turn, so a pose may
   // issue only when its first joint follows the previous pose's last.
   assign issue_open     = !stage1_valid && (!joint_valid || joint >= 3'd5);
-  assign edge_cancelled = cancel_valid && cancel_tag == edge_tag;
+  assign edge_cancelled = cancel_mask[edge_tag];
   assign issue          = edge_active && !edge_cancelled && (|lane_free) && issue_open;
   assign last_issue     = issue && candidate_used == edge_last;
 
