@@ -160,7 +160,7 @@ Result
    * - 63:48
      - zero
 
-Results leave in the order in which edges complete, at most one every three cycles, which is not always the order in which they arrived. Where several samples of one edge collide, the block reports one of them, and which one depends on the lanes' timing. Any colliding sample of the edge, with its own first negative clearance, is a correct result. The block holds at most 16 edges in flight and 128 results in its buffer, and starts an edge only when a buffer place is free for its result, so a result is never lost while ``m_result_tready`` is low.
+Results leave in the order in which edges complete, at most one every three cycles, which is not always the order in which they arrived. Where several samples of one edge collide, the block reports one of them, and which one depends on the lanes' timing. Any colliding sample of the edge, with its own first negative clearance, is a correct result. The block holds at most 16 edges in flight and 128 results in its buffer, and starts an edge only when a buffer place is free for its result, so a result is never lost while ``m_result_tready`` is low. A result leaves the buffer when it moves to the output register, so 129 edges start while ``m_result_tready`` stays low.
 
 Kinematics
 ----------
@@ -201,7 +201,7 @@ Grid load
 
 The grid is 32x32x32 voxels, loaded as 2,048 beats of 128 bits in a fixed order with no address. Beat b holds the voxels x = 16*(b mod 2) to 16*(b mod 2) + 15 of row y = (b >> 1) mod 32 and plane z = b >> 6, byte k (bits 8k+7 to 8k) holding x = 16*(b mod 2) + k. ``s_grid_tlast`` must be high on beat 2,047, the last.
 
-A load begins with the first beat after reset or after the previous load's ``tlast``. Its first beat marks the grid invalid (STATUS.GRID_VALID low). A load is complete when ``tlast`` arrives on the load's 2,048th beat, which marks the grid valid. When ``tlast`` comes on another beat, or 2,048 beats pass without it, the load is broken. Beats after the 2,048th are accepted and dropped until ``tlast``. A broken load sets STATUS.GRID_ERROR and leaves the grid invalid. The next complete load clears GRID_ERROR. No edge starts while the grid is invalid.
+A load begins with the first beat after reset or after the previous load's ``tlast``. Its first beat marks the grid invalid (STATUS.GRID_VALID low). A load is complete when ``tlast`` arrives on the load's 2,048th beat, which marks the grid valid. When ``tlast`` comes on another beat, or 2,048 beats pass without it, the load is broken. Beats after the 2,048th are accepted and dropped until ``tlast``. A broken load sets STATUS.GRID_ERROR at the beat that breaks it, the 2,048th when ``tlast`` has not come, and leaves the grid invalid. The next complete load clears GRID_ERROR. No edge starts while the grid is invalid.
 
 Order against edges: a grid beat that is waiting (``s_grid_tvalid`` high) stops new edges from starting. Edges already started finish against the old grid. Once they have all finished, ``s_grid_tready`` rises and the load runs to its ``tlast`` with no edge starting. Edges that had not started when the beat arrived start after the load and use the new grid. An edge that arrives in the same cycle as the first beat may fall on either side.
 
@@ -224,7 +224,7 @@ Addresses are byte addresses, and every register is 32 bits wide. Reads and writ
    * - 0x004
      - STATUS
      - ro
-     - bit 0 BUSY (an edge queued or in flight, or a result waiting), bit 1 GRID_VALID, bit 2 GRID_ERROR, bit 3 GRID_LOADING, bit 4 MODEL_ERROR (LINK_SPHERES add to more than 128)
+     - bit 0 BUSY (an edge queued or in flight, or a result waiting), bit 1 GRID_VALID, bit 2 GRID_ERROR, bit 3 GRID_LOADING (set by a load's first beat, cleared by its ``tlast`` or by ``rst_n``), bit 4 MODEL_ERROR (LINK_SPHERES add to more than 128)
    * - 0x008
      - EDGE_COUNT
      - ro
@@ -271,9 +271,9 @@ All registers reset to zero, and bits outside a register's fields read as zero.
 Writes and edges
 ~~~~~~~~~~~~~~~~
 
-The core works from its own copy of the configuration, which it takes only while no edge is in flight. An edge transferred after a write's address and data were accepted uses the written value, and one transferred earlier may use either the old or the new value. A write therefore waits until the core is out of reset and has no edge in flight, and is answered on B once it has taken effect. A waiting write stops new edges from starting, as a waiting grid beat does, so it is answered after the edges in flight finish, however busy the edge port is. Reads never wait. The AXI4-Lite slave takes one write and one read at a time: AWREADY and WREADY fall after a write's address and data until its response is accepted. Address and data may arrive in either order or together.
+The core works from its own copy of the configuration, which it takes only while no edge is in flight. An edge transferred after a write's address and data were accepted uses the written value, and one transferred earlier may use either the old or the new value. A write therefore waits until the core is out of reset and has no edge in flight, and is answered on B once it has taken effect. A waiting write stops new edges from starting, as a waiting grid beat does, so it is answered after the edges in flight finish, however busy the edge port is. Reads never wait. A read returns each register as it stood in one cycle from the acceptance of its address to its data, and STATUS and RESULT_COUNT show a change from the next cycle, as EDGE_COUNT does. The AXI4-Lite slave takes one write and one read at a time: AWREADY and WREADY fall after a write's address and data until its response is accepted. Address and data may arrive in either order or together.
 
-An edge starts only while ENABLE is set, GRID_VALID is set and MODEL_ERROR is clear. Edges that cannot start wait in the edge queue. With the port's registers it holds 67 descriptors, and ``s_edge_tready`` falls when all are full. Every write waits as above, writes of CONTROL and of unused addresses included.
+An edge starts only while ENABLE is set, GRID_VALID is set and MODEL_ERROR is clear. Edges that cannot start wait in the edge queue. With the port's registers it holds 66 or 67 descriptors, counting an edge whose samples are still being handed out, and ``s_edge_tready`` falls when it is full. Every write waits as above, writes of CONTROL and of unused addresses included.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -289,8 +289,8 @@ Where requests meet
      - started edges finish on the old grid; no edge starts until the load ends
    * - a configuration write (registers, sine table, sphere model) against edges in flight
      - the write waits for the edges in flight to finish, no edge starts meanwhile, and edges started later use the new values
-   * - collisions in two lanes in one cycle
-     - both records are taken; if they belong to one edge, the record of the lower lane number is reported, and if to two edges, both are cancelled
+   * - collisions in several lanes in one cycle, or of several edges in consecutive cycles
+     - every record is taken; of records of one edge in one cycle the lowest lane's is reported, and every edge is cancelled in the cycle after its first collided record reaches the top, so each edge stops within seven cycles however many collide together
    * - a cancel against an edge's last record
      - the edge completes once every sample handed out has returned a record, cancelled or not; the result is reported once, and the edge's tag is freed only then
    * - the queue's read against a write
@@ -313,10 +313,11 @@ Both resets are asserted asynchronously at the pins and act after two ``clk`` cy
      - the edge queue and its contents, the scheduler, the kinematics engine, the lanes, the result path and buffer contents, EDGE_COUNT, RESULT_COUNT, the grid loader's position, and ENABLE
      - every other configuration register, the sine table, the sphere model and the grid contents; GRID_VALID, unless a load was under way, in which case the grid stays invalid
    * - ``cfg_rst_n`` alone
-     - every configuration register including ENABLE, GRID_VALID and GRID_ERROR, and the AXI4-Lite state (a waiting write is dropped without a response)
-     - the core's copy of the configuration (edges in flight finish with it, and no new edge starts until ENABLE is set again), the sine table, the sphere model and the grid contents
+     - every configuration register including ENABLE, GRID_VALID and GRID_ERROR, and the AXI4-Lite state (a write that has not taken effect when the reset acts is dropped, and no unanswered write gets a response)
+     - the core's copy of the configuration (edges in flight finish with it, no new edge starts until ENABLE is set again, and edges started later use the registers as they then read), the sine table, the sphere model and the grid contents
    * - both
      - all of the above
+     - the sine table, the sphere model and the grid contents
 
 No port accepts a transfer while the logic behind it is in reset: ``s_edge_tready``, ``s_grid_tready`` and ``m_result_tvalid`` are low at least from the third cycle after ``rst_n`` falls to the first cycle after it rises (the cycle in which the pin changes is cycle 0), and the AXI4-Lite ready and valid outputs are low at least from the fourth cycle after ``cfg_rst_n`` falls to the first cycle after it rises. A transfer that completes in the first three cycles after ``rst_n`` falls may be lost, and is then not counted. A transfer offered in the first cycle after a reset ends therefore waits a few cycles, and is not lost. A write that waits for the core when ``rst_n`` falls goes ahead once the core is out of reset. After a core reset the grid loader expects the first beat of a new load, so a load that was cut by the reset and then resumed by the sender is seen as broken (GRID_ERROR), and the grid stays invalid until a complete load.
 

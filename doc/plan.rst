@@ -31,7 +31,7 @@ Each lane writes the frames into its three frame memories and runs its poses in 
      - clamp and split each coordinate, and form each parity class's macro, word address and byte index
    * - grant
      - ``bank_grant``
-     - the older lookup always proceeds, the younger one when it needs none of the older one's eight macros; the grant drives the 16 macro addresses in the same cycle
+     - the older lookup always proceeds, the younger one when it needs none of the older one's eight macros and belongs to the same pose; the grant drives the 16 macro addresses in the same cycle
    * - read
      - ``grid_bank`` (16)
      - one 256x64 macro each, with the granted lookup's byte selected at the macro
@@ -46,9 +46,76 @@ A conflict stalls nothing ahead of the grant. A queue in front of ``bank_grant``
 
 One level of the interpolation in a single stage measured about 1.05 ns at SS, so each level is split into a compressor tree and an add. From the last issue of a pose to its record is 16 cycles, and from a link 0 frame at the lane pins to the record of a 64-sphere pose 49 cycles at two spheres a cycle. Poses of a cancelled edge and poses with no spheres send a token down the pipe, so records stay in pose order.
 
-``result_collector`` keeps one entry per edge tag. It counts the poses handed out and the records returned, keeps the least clearance, and on the first collided record sends a cancel of that tag to every lane, the engine and the scheduler. An edge completes once all its handed-out poses have returned a record. Its result then goes into ``result_buffer`` (256x32 macro, two words a result), its tag is freed, and a release of the tag goes to the lanes. ``result_egress`` sends the buffer's results in completion order.
+``result_collector`` keeps one entry per edge tag. It counts the poses handed out and the records returned, keeps the least clearance, and on the first collided record of an edge sets the edge's bit in the cancel mask to every lane, the engine and the scheduler. An edge completes once all its handed-out poses have returned a record. Its result then goes into ``result_buffer`` (256x32 macro, two words a result), its tag is freed, and a release of the tag goes to the lanes. ``result_egress`` sends the buffer's results in completion order.
 
 ``config_registers`` is the AXI4-Lite slave on ``cfg_clk``. It holds the configuration, writes the sine table at the top and the sphere model into all four lanes, and keeps a write waiting until the core has no edge in flight. ``grid_loader`` broadcasts each grid beat to all four lanes at once.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane input comes from a register above the lane, and every output goes to one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - 1, 1
+     - core clock; synchronous reset, active high, held at least 4 cycles, which clears the poses, lookups and cancelled tags, keeps the memories, and loses the records of poses in flight
+   * - ``wake``
+     - in
+     - 1
+     - high in the cycle before the first frame, sphere write or grid write after an idle spell, and in every cycle in which one is presented; cancels and releases are taken without it
+   * - ``grid_origin``, ``link_sphere_count``
+     - in
+     - 48, 56
+     - the core's copy of GRID_ORIGIN ({z, y, x}) and LINK_SPHERES (link 0 in bits 7:0), stable while any edge is in flight
+   * - ``frame_valid``, ``frame_slot``, ``frame_link``
+     - in
+     - 1, 2, 3
+     - one link frame of the pose in a slot; slots are handed out and run in turn 0, 1, 2, 3, and a pose put in a slot out of turn is not run until its turn
+   * - ``frame_tag``
+     - in
+     - 9
+     - pose tag: edge tag in bits 8:5, sample index in bits 4:0
+   * - ``frame_data``
+     - in
+     - 192
+     - 16-bit field k (bits 16k+15 to 16k) holds R[r][c] for k = 3r + c (k = 0 to 8), and fields 9, 10 and 11 hold t_x, t_y and t_z
+   * - ``cancel_mask``
+     - in
+     - 16
+     - bit t cancels edge tag t; from a cancel at the pins to the record of the cancelled pose takes 16 or 17 cycles at one sphere a cycle, and 17 to 23 at two, the more lookups wait in the grant queue
+   * - ``release_valid``, ``release_tag``
+     - in
+     - 1, 4
+     - frees a cancelled edge tag; it must come at least one cycle before the first frame of the tag's next pose, and a release in the same cycle as that frame leaves the pose cancelled
+   * - ``sphere_write_*``
+     - in
+     - 1, 7, 1, 4, 32
+     - one half of a sphere word (valid, index, half, byte strobes, data)
+   * - ``grid_write_valid``, ``grid_write_beat``, ``grid_write_data``
+     - in
+     - 1, 11, 128
+     - one grid beat ({z, y, x half}) written to both parity classes that it holds
+   * - ``record_valid``, ``record_tag``, ``record_collided``, ``record_clearance``
+     - out
+     - 1, 9, 1, 16
+     - one record per pose, in pose order, with its first negative clearance or its least clearance
+   * - ``busy``
+     - out
+     - 1
+     - any pose, lookup or cancelled tag held
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan shift enable, test mode and the lane's four chains
+
+A record may leave before the frames of links that its pose no longer needs. A slot takes a new pose once its record has left and all seven frames are written, and the remaining frames of a cancelled edge may be left out.
 
 Cancel path
 ~~~~~~~~~~~
@@ -67,13 +134,13 @@ A collision in any lane must stop every lane's remaining poses of that edge with
    * - 2
      - top capture above the lane
    * - 3
-     - ``result_collector`` compares the tag and forms the cancel
+     - ``result_collector`` checks the tags and forms the cancel mask
    * - 4
      - lane input port
    * - 5
      - ``pose_control`` issues no more lookups of that edge
 
-Cycles 6 and 7 are spare for a repeater register if the strip needs one. Assertions in the lane and in the top hold each half of the path.
+The mask has a bit per edge tag, so the collisions of four edges in one cycle, and of more edges in the cycles after, all take this path without waiting. Cycles 6 and 7 are spare for a repeater register if the strip needs one. Assertions in the lane and in the top hold each half of the path.
 
 Sizes and margins
 -----------------
