@@ -446,6 +446,7 @@ module edge_validator_tb;
   int result_ready_percent = 100;
   bit result_hold = 0;
   int results_received = 0;
+  int result_ids [$];                 // edge IDs in the order their results arrived
   int results_since_core_reset = 0;
   longint result_cycles [$];
   realtime result_times [$];
@@ -514,6 +515,7 @@ module edge_validator_tb;
     sent[id].done = 1;
     outstanding.delete(id);
     results_received++;
+    result_ids.push_back(id);
     if (transfer_cycle >= core_fall + 3)
       results_since_core_reset++;
     result_cycles.push_back(transfer_cycle);
@@ -1243,6 +1245,10 @@ module edge_validator_tb;
 
   localparam int POCKET_RADIUS = 1000;
 
+  // Edges in each pass of the last collision step. The bound is held in a variable, so that no simulator unrolls the
+  // loop and copies the bench's kinematics into every call.
+  int burst_size = 8;
+
   task automatic pocket_arm();
     int centre [3];
     int x;
@@ -1556,6 +1562,15 @@ module edge_validator_tb;
     int ahead_samples [3] = '{1, 2, 4};
     int leading_samples [3] = '{1, 4, 5};
     int axis_centre [3] = '{0, 0, 0};
+    int quarter_centre [3] = '{0, 2048, 0};
+    int last_sphere [7];
+    int first_sphere [7];
+    int filler [7];
+    int burst [4][8];
+    int position [8];
+    int first_result;
+    bit together;
+    bit landed;
     setup("config_arm64", GRID_A, WORLD_ARM64);
     first_only = select(WORLD_ARM64, KIND_FIRST_ONLY);
     last_only = select(WORLD_ARM64, KIND_LAST_ONLY);
@@ -1704,6 +1719,52 @@ module edge_validator_tb;
         wait_results(2000);
       end
     end
+
+    // Collisions of four edges in four lanes in one cycle, and of a fifth edge in the next, must all be cancelled
+    // in time. The last sphere is turned to the one quarter turn that no other sphere of link 6 takes, so the
+    // collision-free pose now collides on its last sphere alone. A seven-sample edge of that pose takes two
+    // slots in each of lanes 0 to 2 and one in lane 3, and its collision in lane 0 cancels it in every lane in
+    // one cycle. The next poses of all four lanes then start together and collide on the last sphere together,
+    // and lane 0's pose after that one collides on its first sphere a cycle later.
+    write_model_sphere(127, quarter_centre, POCKET_RADIUS);
+    world_transition(1 << WORLD_PLACED, cycle);
+    pocket_angles(7, 0, last_sphere);
+    pocket_angles(0, 0, first_sphere);
+    pocket_angles(6, 2, filler);
+
+    // The lanes take these hand-offs at two of the engine's four ring positions. The passes therefore start 601
+    // cycles apart with the results held, which keeps the ring running and moves it one position a pass. With
+    // the steps before it as they are, passes 0 and 1 land the case.
+    first_result = result_ids.size();
+    result_hold = 1;
+    for (int pass = 0; pass < 4; pass++) begin
+      // seven-sample edge, then one-sample edges to lanes 0, 1, 0, 1, 2, 3 and 2
+      for (int i = 0; i < burst_size; i++)
+        burst[pass][i] = send_turned(i == 3 ? first_sphere : (i == 4 || i == 7) ? filler : last_sphere,
+                                     i == 0 ? 7 : 1);
+      wait_cycles(601);
+    end
+    result_hold = 0;
+    wait_results(2000);
+
+    // Results leave in completion order, so a pass that landed returns the seven-sample edge first and the five
+    // colliding edges next.
+    landed = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int i = 0; i < 8; i++) begin
+        position[i] = -1;
+        for (int k = first_result; k < result_ids.size(); k++)
+          if (sent[result_ids[k]].set == SET_PLACED && sent[result_ids[k]].index == burst[pass][i])
+            position[i] = k;
+      end
+      together = 1;
+      foreach (position[i])
+        if (i != 0 && i != 4 && i != 7 && (position[i] <= position[0] || position[i] > position[0] + 5))
+          together = 0;
+      landed |= together;
+    end
+    if (!landed)
+      fail("no pass brought the collisions of five edges together");
   endtask
 
   task automatic run_enable();
