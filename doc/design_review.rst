@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and got only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second review of the plan later added the cases R-1 to R-5. Every fault below was accepted and the fix is in the interface note, the implementation plan and the RTL. The last column names the test or run that shows the fix. Every bench run named there passes on the RTL in sign-off's bench check. The timing and clock rows name the runs that have measured them so far, as the README's status says.
+The plan was reviewed before design work by engineers who had no part in it and got only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second review of the plan later added the cases R-1 to R-5, and a case found after the first layout added R-6. Its fix changed the lane's ports, so it was reviewed in the same way, with cases of several edges colliding together, a collision on an edge's last record followed by the tag's release and reuse, and resets around a cancel; no fault was shown. Every fault below was accepted and the fix is in the interface note, the implementation plan and the RTL. The last column names the test or run that shows the fix. Every bench run named there passes on the RTL in sign-off's bench check. The timing and clock rows name the runs that have measured them so far, as the README's status says.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - high
      - A waiting write stops new edges from starting, like a waiting grid beat, and is answered once the edges in flight finish.
      - bench run ``special``
+   * - R-6
+     - Collided records of four edges at the four lanes' ports in one cycle and of a fifth edge one cycle later: a collector that sends one cancel tag a cycle, fresh collisions first, sends the cancels in cycles 3 to 7 of the cancel path, so two of the edges stop in cycles 8 and 9.
+     - medium
+     - The cancel is a mask with a bit per edge tag, so every first collision's cancel leaves in cycle 3. The top asserts that the mask equals the edges whose first collided record left a lane two cycles before, and the lane asserts that an edge cancelled at its pins is held as cancelled two cycles later.
+     - bench run ``collisions`` (its last step lands the case, and failed on the earlier collector), with the assertions
