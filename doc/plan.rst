@@ -323,7 +323,7 @@ The runs, selected with ``+test`` and ``+seed``:
 
 - ``workload``: a sustained batch of collision-free edges with a 64-sphere planar arm whose pairs never share a grid macro. It prints ``FIGURE cycles_per_pose`` and is the power workload, with idle and one-lane windows in ``idle_wake``.
 - ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose``.
-- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, meets that frame with the cancel in every pose slot of every lane, and runs two edges in two lanes until they collide in the same cycle.
+- ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, meets that frame with the cancel in every pose slot of every lane, runs two edges in two lanes until they collide in the same cycle, and brings the first collisions of four edges to the four lanes in one cycle and of a fifth edge one cycle later.
 - ``model128``: 128 spheres with odd link counts.
 - ``enable``: held edges before ENABLE, every register and strobe, STATUS and the MODEL_ERROR boundary.
 - ``idle_wake``: an edge, a grid beat and a register write after a long idle.
@@ -334,21 +334,18 @@ The runs, selected with ``+test`` and ``+seed``:
 
 The seven-cycle cancel is held inside the design by assertions in the lane and the top, which the testbench's runs exercise. Verilator is a two-state simulator, so the testbench's checks for unknown outputs cannot fire in these runs.
 
-Sign-off's mutant check (one draw of 30 mutants over all modules and 20 in control logic) catches 27 and 18 of them at the top, and 29 and 18 in the lane's own draw, with the tests below. The top's survivors were each traced over all eleven runs by comparing every port output with the unmutated design:
+Sign-off's mutant check (one draw of 30 mutants over all modules and 20 in control logic) catches 27 and 19 of them at the top, and 28 and 17 in the lane's own draw. The top's survivors change nothing that the testbench checks, as traced over every run when earlier draws met them:
 
-- An extra read of a grid macro (``bank_grant``) and a frame link register loaded every cycle (``lane``) change nothing at the ports. The extra read returns a byte that no lookup takes, and the register is read only in the cycles in which it was loaded anyway.
-- The block clock gate held open, and a wrong term of the wake logic (``clock_reset``, ``edge_validator``) move results by a cycle or two after an idle spell. The specification fixes no latency, so only the idle power figure shows them.
-- A lane's cancel compare for its current pose stuck at zero (``pose_control``) stops a cancelled pose one cycle later, when the slot's registered cancel takes over. The engine drops every frame of a cancelled edge, so no pose of it reaches a lane after the cancel, and the collector ignores the extra record. At most the colliding sample that an edge reports changes, which is still a correct result.
+- An extra read of a grid macro (``bank_grant``) and a frame link register loaded every cycle (``lane``). The extra read returns a byte that no lookup takes, and the register is read only in the cycles in which it was loaded anyway.
+- The block clock gate held open, and a wrong term of the wake logic (``clock_reset``, ``edge_validator``). They move results by a cycle or two after an idle spell. The specification fixes no latency, so only the idle power figure shows them.
 
-The lane's draw left six survivors on the testbench of run L5's sign-off. We traced each over all eleven runs, comparing every output of the lane and of the block with the unmutated design in every cycle. Two of them can show at the ports and now have tests:
+The lane's survivors, the two gate mutants read from the RTL and the others traced in earlier draws:
 
-- A cancel compare of one pose slot with bit 0 of the cancel tag stuck at 1 (``pose_control``) cancels a pose of another edge, when that edge's tag differs from the cancelled one in bit 0 alone and its first frame reaches the slot in the cycle of the cancel. The pose then returns no clearance, so a one-sample edge reports no collision and 32767. The random traffic of ``backpressure`` met this case, and it only changed which colliding sample of an edge was reported, which is still a correct result. The cancel sweep of ``collisions`` meets it in three of the four slots of lane 0, which left slot 2 to ``backpressure``. A later step of ``collisions`` therefore queues the next edge in a lane behind a pose of the colliding edge, so that its first frame follows that pose's last frame at a fixed distance, and moves the collision one sphere at a time until the cancel lands in that cycle. Four passes at each sphere put the frame into each slot, in lanes 0, 1 and 2. With slot 2 mutated, the step fails on its first meeting in that slot of lane 0. Lane 3 takes a pose only while lanes 0 to 2 have no credit or wait for the engine. The last step of ``collisions`` therefore puts 107 more spheres at the origin of link 6, so that every pose takes 128 cycles in its lane, and sends twelve one-sample edges ten cycles apart, the last of them 24 cycles later. They hold every credit of lanes 0 to 2 while the leading and the trailing edge, with tags 12 and 13, both go to lane 3. A seven-sample edge ahead of the third pass gives lane 3 a third pose, so the cancel from the first sphere of link 2 meets the trailing first frame in each of lane 3's four slots. With any one of those slots mutated, the step fails on its meeting there. The steps rest on timing margins that the testbench cannot see from the ports (the wait before the twelfth edge works from 18 to 40 cycles), and they reach bit 0 of the tag stuck at 1 only, since the next edge always takes the cancelled tag plus one.
-- Two partial-product bits of the transform (``lane_pkg``, rows z and x) add a small error to one row's sum R c. The centre moves by 1 LU only where the sum lies that close to a rounding boundary, and the result moves only where that sphere sets it. In the earlier runs they changed five pose records and a few running minima on the lane's ports, and never an edge's result. The rounding-boundary poses of ``special`` put each row's sum on the boundary and one below it, and fail on both mutants.
-
-No port of the block shows the other three:
-
-- The far-face clamp on the y axis (``grid_address``), as mutated, clamps from offset 7935 instead of 7936. Clamping gives voxel 30 and fraction 255, which is what the split of 7935 gives as well, so no input tells the two apart.
-- A grid bank's byte select loaded on every cycle (``grid_bank``) changes the bank's output only where no lookup takes it. The interpolator takes a bank's byte only in the cycle after that bank's read, and both designs hold the same select then. No output of the lane moved in any run.
+- The lane clock gate held open, or opened in every cycle without a cancel (``lane``). In the cycle of a cancel the lane's registered wake is high as well, since the top wakes a lane for every cancel, so the gate opens then too. Only the lane's power shows them.
+- A bit of the far-face clamp's bound (``grid_address``), as mutated, clamps from offset 7935 instead of 7936. Clamping gives voxel 30 and fraction 255, which is what the split of 7935 gives as well, so no input tells the two apart.
+- A grid bank's byte select loaded on every cycle (``grid_bank``) changes the bank's output only where no lookup takes it. The interpolator takes a bank's byte only in the cycle after that bank's read, and both designs hold the same select then.
 - A record tag loaded whatever the clearance's valid bit (``clearance_check``) changes the lane's ``record_tag`` only while ``record_valid`` is low, and the collector takes the tag only with ``record_valid``. Only the lane's own port shows it, and the testbench sees the block's ports.
 
-These are weaknesses of a test at the ports, and the seven-cycle cancel rests on the assertions in the lane and the top. Two lanes colliding on different edges in one cycle (``result_collector``) used to be reached only by the random traffic of ``backpressure``. The collision sweep of ``collisions`` now reaches it as well. The sweep holds the results within each group of four pairs, which keeps the block awake, so the pairs meet the engine's ring of four lanes in each of its positions.
+Earlier draws also left survivors that now have tests. A pose slot's cancel compare with one tag bit stuck at 1 cancelled a pose of another edge whose first frame reached the slot in the cycle of the cancel. Steps of ``collisions`` therefore sweep a cancel across the next edge's first frame in every pose slot of every lane, with lane 3 reached by holding every credit of lanes 0 to 2 with poses of 128 cycles. Two partial-product bits of the transform moved a centre by 1 LU near a rounding boundary of ``rnd14``, and the rounding-boundary poses of ``special`` fail on both.
+
+The seven-cycle cancel rests on the assertions in the lane and the top, since no port shows when a lane stops. The ports show only which results arrive and in what order. The last step of ``collisions`` turns the last sphere so that the collision-free pose collides on that sphere alone. A seven-sample edge of that pose fills two slots of lanes 0 to 2 and one of lane 3, and its collision in lane 0 cancels it in every lane at once, so the next poses of all four lanes, of four edges, start together and collide on their last sphere in one cycle, and lane 0's pose after that one collides on its first sphere a cycle later. The lanes take that order of hand-offs at two of the engine's four ring positions, so four passes 601 cycles apart with the results held move the ring a position each. The step fails unless a pass returns the seven-sample edge first and the five colliding edges next. The sweep steps rest on timing margins that the testbench cannot see. The wait before the twelfth edge of the lane 3 step works from 18 to 40 cycles, and in the last step lane 2's first pose must finish issuing about 5 cycles before the cancel arrives.
