@@ -640,10 +640,17 @@ module edge_validator (
 
   always_comb begin
     collided_edges = '0;
-    for (int l = 0; l < 4; l++) begin
-      if (lane_record_valid[l] && lane_record_collided[l]) begin
-        collided_edges[lane_record_tag[l][8:5]] = 1'b1;
-      end
+    if (lane_record_valid[0] && lane_record_collided[0]) begin
+      collided_edges[lane_record_tag[0][8:5]] = 1'b1;
+    end
+    if (lane_record_valid[1] && lane_record_collided[1]) begin
+      collided_edges[lane_record_tag[1][8:5]] = 1'b1;
+    end
+    if (lane_record_valid[2] && lane_record_collided[2]) begin
+      collided_edges[lane_record_tag[2][8:5]] = 1'b1;
+    end
+    if (lane_record_valid[3] && lane_record_collided[3]) begin
+      collided_edges[lane_record_tag[3][8:5]] = 1'b1;
     end
   end
 
