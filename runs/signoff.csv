@@ -32,15 +32,15 @@ lane,bench_idle_end_ns,12801.8
 lane,bench_idle_start_ns,9801.8
 lane,bench_one_lane_end_ns,15895.8
 lane,bench_one_lane_start_ns,13065.8
-lane,cell_area_um2,3897.34
+lane,cell_area_um2,3978.12
 lane,core_area_um2,30410.5
 lane,die_area_um2,31171.7
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.007965
+lane,hold_slack_ns,0.00538
 lane,period_ns,1
-lane,power_mw,103.401
-lane,setup_slack_ns,0.03304
-lane,synth_cells,25842
-lane,timed_endpoints,14446
-lane,wire_length_um,237875
+lane,power_mw,103.857
+lane,setup_slack_ns,0.003088
+lane,synth_cells,26211
+lane,timed_endpoints,14488
+lane,wire_length_um,242943
