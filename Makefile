@@ -411,10 +411,17 @@ gds-check-bad: build/$(top)/6_final.gds
 # project's own checks. It takes hours; run it with -k to see every miss.
 signoff: lane-signoff top-signoff own-checks
 
-lane-signoff: lane-views
-	signoff run signoff/lane.toml --out build/signoff/lane
+# The top's sign-off reads the lane's report, so the lane signs off first. A lane miss must not stop make -k
+# from signing off the top, so the lane's run keeps its verdict in a file and lane-signoff judges that file.
+lane-signoff: build/signoff/lane.verdict
+	@tail -n 1 $< | grep -q '^SIGNOFF PASS' || (tail -n 1 $<; false)
 
-top-signoff: top-views build/$(top)/bumps.toml | lane-signoff
+build/signoff/lane.verdict: lane-views
+	mkdir -p build/signoff
+	signoff run signoff/lane.toml --out build/signoff/lane | tee $@.part
+	mv $@.part $@
+
+top-signoff: top-views build/$(top)/bumps.toml | build/signoff/lane.verdict
 	signoff run signoff/$(top).toml --out build/signoff/$(top)
 
 own-checks: lane-check top-check lane-check-bad lane-place-check-bad lane-scan lane-scan-bad top-scan \
