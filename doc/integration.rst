@@ -349,7 +349,9 @@ Sign-off status
 
 The block is not signed off. The lane signs off whole in run L6, and again on the current RTL in run L6c and in run T20's working copy. The top's best routed run for its wiring, T19, was signed off in parts without an ECO and misses. Run T20 is T19 through the ECO stage. Its timing nearly closes, but its routing is not clean, so it cannot stand as the block's layout. Each miss stands with its figure in the sign-off pending list.
 
-The first clean ``make signoff`` (runs L7 and T22, record of the clean make run) signed the lane off whole from a fresh checkout, and gave the top a whole sign-off run: its routing, DRC (378 windows) and LVS pass, and it misses setup by 24.5 ps at SS, the slew limit at 14 pins and the clock slew limit at 2 pins at TT, and its recorded figures are stale. The table below gives the earlier runs.
+The first clean ``make signoff`` (runs L7 and T22, record of the clean make run) signed the lane off whole from a fresh checkout, and gave the top a whole sign-off run: its routing, DRC (378 windows) and LVS pass, and it misses setup by 24.5 ps at SS, the slew limit at 14 pins and the clock slew limit at 2 pins at TT, and its recorded figures are stale.
+
+The second clean ``make signoff`` (runs L8 and T25, record of the second clean make run) laid out the current RTL, in which the result collector cancels colliding edges by a mask. The block's ports did not change. The lane signs off whole. The top's whole sign-off passes routing, DRC, LVS, clocks and IR (0.861% and 0.828% at 150.8 mW), and misses setup by 90.1 ps at SS on the grid beat into lane 3 and the slew limit at 10 lane inputs. It is the block's current layout, and the figures of the tables below belong to the earlier runs that they name.
 
 .. list-table::
    :header-rows: 1

@@ -470,3 +470,31 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 router markers after the first route (69 min)
      - ``top_route_23.rst``
+   * - L8
+     - lane
+     - cancel mask (``00d9018``)
+     - the whole flow from a clean checkout by ``make signoff`` (second attempt), ECO in two rounds; sign-off
+       failed on the record of L7's figures alone, and passed whole with ``--record`` on the same build
+     - 26,232
+     - 3,978.1 um2 of cells (sign-off)
+     - +3.1 (sign-off, ``busy`` output), +31.3 inside
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 12 router markers before the ECO, 0 after it; sign-off drc passes
+     - ``clean_make_2.rst``
+   * - T25
+     - top
+     - cancel mask (``00d9018``)
+     - the whole flow from a clean checkout by ``make signoff`` to the final database in 4 h 31 min, ECO in one
+       round; whole sign-off by hand with make's command and ``--record``: SIGNOFF FAIL (slack, electrical, levels,
+       and two pending rows no longer matched)
+     - 50,676
+     - 8,399.2 um2 of cells (sign-off)
+     - +5.3 at global route (merged estimate), -36.2 routed, -90.1 after the ECO and in sign-off (97 endpoints)
+     - 0 at global route, -3,908 in sign-off
+     - +9.6 at FF in sign-off, none below 0 (-34.4 at FF routed before the ECO, 169 endpoints)
+     - 0
+     - 0 router markers after the first route (58 min) and after the ECO's whole route; sign-off routing, DRC and
+       LVS pass
+     - ``clean_make_2.rst``
