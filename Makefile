@@ -124,6 +124,7 @@ build/%/5_cts.odb: build/%/5_1_tree.odb $(call stamps,flow/cts_repair.tcl flow/s
 # ROUTING
 build/%/6_1_global_route.odb: build/%/5_cts.odb $(call stamps,flow/global_route.tcl flow/sizing.tcl scripts/spef_merge.py)
 	$(stage_env) $(OPENROAD) flow/global_route.tcl > build/$*/6_1_global_route.log
+build/$(top)/6_1_global_route.odb: $(call stamps,flow/$(top)/clock_wires.tcl)
 
 build/%/6_2_route.odb: build/%/6_1_global_route.odb $(call stamps,flow/detail_route.tcl)
 	$(stage_env) $(OPENROAD) flow/detail_route.tcl > build/$*/6_2_route.log

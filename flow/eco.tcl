@@ -591,6 +591,41 @@ proc slew_breaks {pin} {
   return [expr {[get_property $pin slew_max] > $::eco_block_slew_limit}]
 }
 
+# A delay cell at the endpoint delays every path into it. Where that breaks setup, the cell goes to the first input
+# back along the worst hold path whose own setup slack covers it. On run T26 the sine table's address missed hold by
+# 10.5 ps at FF from the model's write index, while its read address left no setup slack at the pin.
+proc hold_upstream {pin margin} {
+  global hold_cells eco_setup_margin
+  set end [lindex [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  set start [get_full_name [get_property $end startpoint]]
+  set need [expr {$margin - [get_property $pin slack_min]}]
+  foreach input [lrange [[$end path] pins] 1 end] {
+    if {[get_full_name $input] eq $start} break
+    if {[get_property $input direction] ne "input" || [get_property $input slack_max] < $eco_setup_margin + $need} {
+      continue
+    }
+    insert_buffer -load_pins $input -buffer_cell [lindex $hold_cells 0] -location [pin_location $input] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    if {[get_property $input slack_max] < $eco_setup_margin || [slew_breaks $input]} {
+      remove_buffers [list $cell]
+      continue
+    }
+    foreach master [lrange $hold_cells 1 end] {
+      if {[get_property $pin slack_min] >= $margin} break
+      set slower [get_property $cell ref_name]
+      replace_cell $cell $master
+      if {[get_property $input slack_max] < $eco_setup_margin || [slew_breaks $input]} {
+        replace_cell $cell $slower
+        break
+      }
+    }
+    mark_changed [sta::sta_to_db_inst $cell]
+    return $input
+  }
+  return ""
+}
+
 proc repair_hold {} {
   global hold_cells eco_hold_margin eco_setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
@@ -617,6 +652,7 @@ proc repair_hold {} {
     set before [get_property $pin slack_min]
     if {$before >= $margin} continue
     set cells 0
+    set upstream 0
     while {$cells < $per_pin && [get_property $pin slack_min] < $margin} {
       insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [pin_location $pin] \
         -buffer_name eco_hold -net_name eco_hold_net
@@ -638,11 +674,19 @@ proc repair_hold {} {
       mark_changed [sta::sta_to_db_inst $cell]
       incr cells
     }
-    if {!$cells} {
+    while {!$cells && $upstream < $per_pin && [get_property $pin slack_min] < $margin} {
+      set input [hold_upstream $pin $margin]
+      if {$input eq ""} break
+      puts [format "hold at %s: a delay cell at %s, on the hold path, since one at the pin breaks setup or slew" \
+        [get_full_name $pin] [get_full_name $input]]
+      incr upstream
+    }
+    if {!$cells && !$upstream} {
       puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup or slew" [get_full_name $pin] \
         $before]
       continue
     }
+    incr cells $upstream
     puts [format "hold at %s: %.1f ps, %d delay cells give %.1f ps with %.1f ps of setup" [get_full_name $pin] $before \
       $cells [get_property $pin slack_min] [get_property $pin slack_max]]
   }

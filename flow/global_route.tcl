@@ -296,6 +296,9 @@ proc balance_branches {} {
 }
 
 if {[info exists repair_after_global_route] && [llength $repair_after_global_route]} {
+  if {[file exists flow/$level/clock_wires.tcl]} {
+    source flow/$level/clock_wires.tcl
+  }
   if {[info exists balance_branches] && $balance_branches} {
     balance_branches
   }
