@@ -20,7 +20,7 @@ proc tree_driver {net} {
   return ""
 }
 
-proc microns {iterm} {
+proc location {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -35,11 +35,11 @@ proc repeat_clock_wires {span limit buffer} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [tree_driver $net]
     if {$driver eq ""} continue
-    lassign [microns $driver] driver_x driver_y
+    lassign [location $driver] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {ENA SE}} continue
-      lassign [microns $iterm] x y
+      lassign [location $iterm] x y
       set pin [sta::find_pin [$iterm getName]]
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $span || [get_property $pin slew_max_rise] <= $limit} continue
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -62,7 +62,7 @@ proc repeat_clock_wires {span limit buffer} {
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
-      lassign [microns [sta::sta_to_db_pin $pin]] x y
+      lassign [location [sta::sta_to_db_pin $pin]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
