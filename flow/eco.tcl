@@ -785,13 +785,7 @@ proc route_changes {round} {
   }
   puts "round $round: [dict size $changed] cells changed, [dict size $nets] nets routed again"
 
-  # The changed nets get their guides from the incremental route, by resistance where the level routes so, since
-  # a sized path left on thin lower metal gives its gain back.
-  set resistance {}
-  if {[info exists ::route_by_resistance] && $::route_by_resistance} {
-    set resistance -resistance_aware
-  }
-  global_route -end_incremental -verbose {*}$resistance
+  global_route -end_incremental -verbose
   set route_args [list -output_drc $build_dir/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
   if {[info exists ::eco_restore_global_guides] && $::eco_restore_global_guides} {
     restore_global_guides $block $build_dir/6_1_global_route.odb
