@@ -526,3 +526,30 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 router markers after the round's whole route
      - ``top_route_26.rst``
+   * - L9
+     - lane
+     - cancel mask (RTL of ``f8812ac``), flow of ``32ff941``
+     - L8's flow again on a replaced machine, by ``make -j3 NUM_THREADS=12 top-place lane-signoff`` in a fresh
+       clone; sign-off by make: SIGNOFF PASS, every figure equal to L8's
+     - 26,211 (sign-off)
+     - 3,978.1 um2 of cells (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 after the ECO; sign-off drc passes
+     - ``top_route_28.rst``
+   * - T28
+     - top
+     - cancel mask (RTL of ``f8812ac``), flow of ``32ff941``
+     - T25's synthesis and placement repeated by make; tree, repair and global route by make with the clock wire
+       repeaters, detailed route and ECO by hand at 14 threads; the first ECO stopped on STA-2300, the second
+       still running when the record was written; no final database, no sign-off
+     - 50,676 (T25's synthesis)
+     - not measured
+     - -29.4 at global route (merged estimate), -38.1 routed before the ECO
+     - -42.2 at global route
+     - +9.6 at global route; -36.1 at FF routed before the ECO, 205 endpoints
+     - 0
+     - 0 router markers after the first route (61 min)
+     - ``top_route_28.rst``
