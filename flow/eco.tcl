@@ -592,8 +592,8 @@ proc slew_breaks {pin} {
 }
 
 # A delay cell at the endpoint delays every path into it. Where that breaks setup, the cell goes to the first input
-# back along the worst hold path whose own setup slack covers it. On run T26 the sine table's address missed hold by
-# 10.5 ps at FF from the model's write index, while its read address left no setup slack at the pin.
+# back along the worst hold path whose own setup slack covers it. On run T26 three of the sine table's address inputs
+# were left 10.5 ps under hold at FF, since a cell at the pin broke setup or slew.
 proc hold_upstream {pin margin} {
   global hold_cells eco_setup_margin
   set end [lindex [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
