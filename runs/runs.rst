@@ -544,12 +544,12 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - cancel mask (RTL of ``f8812ac``), flow of ``32ff941``
      - T25's synthesis and placement repeated by make; tree, repair and global route by make with the clock wire
        repeaters, detailed route and ECO by hand at 14 threads; the first ECO stopped on STA-2300, the second
-       still running when the record was written; no final database, no sign-off
+       finished; final database, no sign-off
      - 50,676 (T25's synthesis)
      - not measured
-     - -29.4 at global route (merged estimate), -38.1 routed before the ECO
+     - -29.4 at global route (merged estimate), -38.1 routed before the ECO, -62.0 after it (stage's report)
      - -42.2 at global route
-     - +9.6 at global route; -36.1 at FF routed before the ECO, 205 endpoints
+     - +9.6 at global route; -36.1 at FF routed before the ECO, -10.9 at FF after it, 4 endpoints
      - 0
-     - 0 router markers after the first route (61 min)
+     - 0 router markers after the first route (61 min) and after the ECO
      - ``top_route_28.rst``

@@ -87,8 +87,11 @@ Figures
    * - ECO hold
      - 328 endpoints given delay cells; six address inputs of the sine table left as they were, none on the path
      - three endpoints left
-   * - after the ECO round
-     - not reached (see below)
+   * - after the ECO round (second attempt, stage's own report)
+     - setup -62.0 ps at SS, hold -10.9 ps at FF on 4 endpoints, clock pins up to 65.3 ps at SS and 59.3 ps at TT
+   * - flat ``clk`` insertion (``scripts/clock_insertion.tcl`` on the final database with L9)
+     - 620.7 ps at SS with 86.7 ps of skew, 73.9 ps at TT, 76.0 ps at FF
+     - 630.1 ps, skew 103.2, 83.2 and 72.0 ps
      - setup -26.3 ps, hold -10.5 ps at FF on 3 endpoints, clock pins up to 72.9 ps at SS and 66.7 ps at TT
 
 The ECO's first attempt made its repairs (733 cells changed, 3,644 nets to route again) and then stopped in the
@@ -99,9 +102,9 @@ incremental route by resistance::
     Error: eco.tcl, 862 STA-2300
 
 The resistance-aware route times the design, and the timer's levels were stale after the round's delay cells. The
-change was taken out and the ECO started again on the same routed database at 04:09. It was still running when this record was written.
+change was taken out and the ECO started again on the same routed database at 04:09 and finished at about 05:10 with 0 router markers. Its setup is worse than T26's (-62.0 against -26.3 ps), which was not traced. The final database, its GDS and the flat insertion check were made; the top's sign-off, flat timing, power and IR maps were started and had not finished when this record was written.
 
-No sign-off, flat check, power figure or IR map was run on T28, so T26 stays the top's layout of record.
+T28 has no sign-off, and its setup is worse than T26's, so T26 stays the top's layout of record.
 
 .. image:: images/top_route_t28.png
    :width: 100%

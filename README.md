@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L8](runs/images/lane_route_l8.png)
 
-**The design is not signed off.** The current layout is runs L8 (lane) and T26 (top). L8 was built by a clean `make signoff` of commit `00d9018` on a fresh clone (record `clean_make_2.rst`). That commit makes the result collector cancel every colliding edge in the cycle after its record reaches the top, through a 16-bit cancel mask to the lanes, the engine and the scheduler, so that collisions of several edges close together stop every lane within the seven cycles that the requirements fix. The lane signs off whole (SIGNOFF PASS, figures recorded). T26 is the top laid out again from the same synthesis and placement with the mended clock tree, global route and ECO of commit `7bbda4c`, by hand with make's stage commands (record `top_route_26.rst`). Its whole sign-off, by hand with make's command and `--record`, ends `SIGNOFF FAIL` with 25 checks passing, routing, DRC, LVS and IR among them: open on setup (-26.3 ps at SS), hold (-10.5 ps at FF) and slew, failing on clock pin slew (66.7 ps at TT against 60) and on the lane's report, which is older than the top's RTL change of `f8812ac`. The flow on main differs from T26's in the top's global route and ECO stages (repeaters on long clock wires, `flow/edge_validator/clock_wires.tcl`, and a hold delay cell moved back along the path where one at the pin breaks setup or slew). Its first run, T28 (record `top_route_28.rst`), has not reached a final database, so T26's layout needs the flow of commit `2bca9a2`. The lane's sign-off by make on the current RTL passes with L8's figures (run L9).
+**The design is not signed off.** The current layout is runs L8 (lane) and T26 (top). L8 was built by a clean `make signoff` of commit `00d9018` on a fresh clone (record `clean_make_2.rst`). That commit makes the result collector cancel every colliding edge in the cycle after its record reaches the top, through a 16-bit cancel mask to the lanes, the engine and the scheduler, so that collisions of several edges close together stop every lane within the seven cycles that the requirements fix. The lane signs off whole (SIGNOFF PASS, figures recorded). T26 is the top laid out again from the same synthesis and placement with the mended clock tree, global route and ECO of commit `7bbda4c`, by hand with make's stage commands (record `top_route_26.rst`). Its whole sign-off, by hand with make's command and `--record`, ends `SIGNOFF FAIL` with 25 checks passing, routing, DRC, LVS and IR among them: open on setup (-26.3 ps at SS), hold (-10.5 ps at FF) and slew, failing on clock pin slew (66.7 ps at TT against 60) and on the lane's report, which is older than the top's RTL change of `f8812ac`. The flow on main differs from T26's in the top's global route and ECO stages (repeaters on long clock wires, `flow/edge_validator/clock_wires.tcl`, and a hold delay cell moved back along the path where one at the pin breaks setup or slew). Its first run, T28 (record `top_route_28.rst`), reached a final database with flat `clk` insertion 620.7 ps and 86.7 ps of skew at SS, but setup -62.0 ps after its ECO and no sign-off, so T26 stays the layout of record and needs the flow of commit `2bca9a2`. The lane's sign-off by make on the current RTL passes with L8's figures (run L9).
 
 The bench's step for the case (`719d026`) and the top's cancel check written lane by lane for Icarus (`f8812ac`), with which the top's synthesis gives exactly T25's netlist, change no layout. The figures of earlier layouts (runs L7, T22, T25 and before) are in their run records.
 
