@@ -583,12 +583,29 @@ proc hold_margin {pin} {
 # A hardened block's inputs have the slew limit of its views (eco_block_slew_limit), which a delay cell at the pin
 # can break: on run T22 the top's sign-off found 14 lane inputs over the lanes' 100 ps, worst 140.2 ps at
 # u_lane0/grid_write_data[105], behind this repair's delay cells. A cell that takes such a pin over the limit is
-# taken back, as one that breaks setup is.
+# taken back, as one that breaks setup is. A level that lists its blocks in eco_block_slew_cells holds only those to
+# the limit, since the memories' views allow 227 ps.
 proc slew_breaks {pin} {
-  if {![info exists ::eco_block_slew_limit] || ![[[db_inst $pin] getMaster] isBlock]} {
+  if {![info exists ::eco_block_slew_limit]} {
+    return 0
+  }
+  set master [[db_inst $pin] getMaster]
+  if {![$master isBlock] || ([info exists ::eco_block_slew_cells] && [$master getName] ni $::eco_block_slew_cells)} {
     return 0
   }
   return [expr {[get_property $pin slew_max] > $::eco_block_slew_limit}]
+}
+
+# The test that a delay cell failed, for the stage's log
+proc hold_cell_fault {pin floor} {
+  set faults {}
+  if {[get_property $pin slack_max] < $floor} {
+    lappend faults [format "setup %.1f ps" [get_property $pin slack_max]]
+  }
+  if {[slew_breaks $pin]} {
+    lappend faults [format "slew %.1f ps" [get_property $pin slew_max]]
+  }
+  return [join $faults ", "]
 }
 
 # A delay cell at the endpoint delays every path into it. Where that breaks setup, the cell goes to the first input
@@ -607,7 +624,9 @@ proc hold_upstream {pin margin} {
     insert_buffer -load_pins $input -buffer_cell [lindex $hold_cells 0] -location [pin_location $input] \
       -buffer_name eco_hold -net_name eco_hold_net
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-    if {[get_property $input slack_max] < $eco_setup_margin || [slew_breaks $input]} {
+    set fault [hold_cell_fault $input $eco_setup_margin]
+    if {$fault ne ""} {
+      puts "  a delay cell at [get_full_name $input] taken back: $fault"
       remove_buffers [list $cell]
       continue
     }
@@ -623,6 +642,7 @@ proc hold_upstream {pin margin} {
     mark_changed [sta::sta_to_db_inst $cell]
     return $input
   }
+  puts [format "  no input on the hold path from %s has %.1f ps of setup slack" $start [expr {$eco_setup_margin + $need}]]
   return ""
 }
 
@@ -658,7 +678,9 @@ proc repair_hold {} {
         -buffer_name eco_hold -net_name eco_hold_net
       set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       set setup_floor [expr {$cells ? $eco_setup_margin : 0}]
-      if {([get_property $pin slack_max] < $setup_floor || [slew_breaks $pin]) && [llength $cell] == 1} {
+      set fault [hold_cell_fault $pin $setup_floor]
+      if {$fault ne "" && [llength $cell] == 1} {
+        puts "  a delay cell at [get_full_name $pin] taken back: $fault"
         remove_buffers [list $cell]
         break
       }

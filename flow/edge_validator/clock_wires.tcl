@@ -3,8 +3,8 @@
 # Routed on run T26, the kinematics engine's leaf 15 took 123.3 ps of slew over 37.6 ps of wire from its BUFx24 parent,
 # and its registers came last on the die (630.1 ps at SS). Five registers at the far end of another leaf of that gate
 # reached 66.7 ps at TT against sign-off's 60 ps, which no size of their leaf mends. Every load of the tree below the
-# branches that lies further than clock_repeat_span from its driver and sees more than clock_tree_slew_limit on the
-# global routes gets a repeater before the branches are balanced. A buffer load gets one halfway along its wire. The
+# branches that lies further than clock_repeat_span from its driver and sees more than clock_tree_slew_limit (a
+# register, clock_far_register_slew) on the global routes gets a repeater before the branches are balanced. A buffer load gets one halfway along its wire. The
 # far registers of a leaf get a copy of the leaf at their centre on the leaf's input, so that they keep its depth; a
 # unit gate's far registers get a buffer below the gate, since a copy would lose the gating.
 proc tree_driver {net} {
@@ -26,7 +26,7 @@ proc location {iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc repeat_clock_wires {span limit buffer} {
+proc repeat_clock_wires {span limit register_limit buffer} {
   unset_timing_derate
   sta::worst_slack_cmd max
   set wires {}
@@ -41,8 +41,12 @@ proc repeat_clock_wires {span limit buffer} {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {ENA SE}} continue
       lassign [location $iterm] x y
       set pin [sta::find_pin [$iterm getName]]
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $span || [get_property $pin slew_max_rise] <= $limit} continue
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer_load [string match BUF* [[[$iterm getInst] getMaster] getName]]
+      set pin_limit [expr {$buffer_load ? $limit : $register_limit}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $span || [get_property $pin slew_max_rise] <= $pin_limit} {
+        continue
+      }
+      if {$buffer_load} {
         lappend wires $pin [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] [$iterm getName]
       } else {
         lappend far $pin
@@ -89,6 +93,10 @@ proc repeat_clock_wires {span limit buffer} {
   estimate_routes
 }
 
-set clock_repeat_span 30   ;# um, the builder's cluster diameter
+# The estimate reads a leaf's far registers low. On run T28 the five registers of clkbuf_leaf_20__47445_ that lie
+# 84 um from their leaf read 52.8 ps at SS on the global routes and 69.6 ps routed, so registers are held to
+# clock_far_register_slew, which leaves that ratio of 1.3 under the limit.
+set clock_repeat_span 30        ;# um, the builder's cluster diameter
+set clock_far_register_slew 45  ;# ps on the merged estimate at SS
 detailed_placement
-repeat_clock_wires $clock_repeat_span $clock_tree_slew_limit $clock_leaf_buffer
+repeat_clock_wires $clock_repeat_span $clock_tree_slew_limit $clock_far_register_slew $clock_leaf_buffer

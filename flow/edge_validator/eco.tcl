@@ -7,6 +7,7 @@ set eco_hold_margin 10
 set eco_block_hold_margin 20
 set eco_hold_cells_per_pin 2
 set eco_block_slew_limit 100  ;# ps, the lanes' views' limit on their inputs
+set eco_block_slew_cells lane
 set eco_setup_margin 20
 set eco_slew_margin 0.1
 set eco_slew_limit 320   ;# ps, the cells' own limit at SS
