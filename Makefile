@@ -427,7 +427,7 @@ top-signoff: top-views build/$(top)/bumps.toml | build/signoff/lane.verdict
 
 own-checks: lane-check top-check lane-check-bad lane-place-check-bad lane-scan lane-scan-bad top-scan \
   gds-check-bad lane-sdc-bad flat-checks flat-checks-bad four-state four-state-bad four-state-final power-figures \
-  ir-lane ir-top power-bad ir-bad activity-bad
+  ir-lane ir-top power-bad ir-bad activity-bad bench-two-spheres bench-two-spheres-bad
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the lane's flow; both must pass.
@@ -443,7 +443,7 @@ ci-function:
 	mkdir -p build
 	signoff run signoff/edge_validator.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 	signoff run signoff/lane.toml --only coverage -j 6 --out build/signoff/ci_lane_coverage
-	$(MAKE) four-state four-state-bad
+	$(MAKE) four-state four-state-bad bench-two-spheres
 
 # FOUR-STATE SIMULATION
 # No control output may be unknown after reset. Exit status 1 is a failed check and 2 a run that could not be made,
@@ -463,6 +463,21 @@ ci-lane: lane-place lane-place-check lane-check lane-check-bad lane-place-check-
 ci-early: build/lane/4_place.odb build/$(top)/1_synth.v
 	signoff run signoff/lane.toml --early build/lane/4_place.odb --out build/signoff/ci_lane_early
 	signoff run signoff/$(top).toml --early build/$(top)/1_synth.v --out build/signoff/ci_top_early
+
+# TWO SPHERES A CYCLE
+# The lane is built at one sphere a cycle, so sign-off's bench never elaborates the credits and the second lookup
+# pipe. These targets run the same bench on a copy of the RTL with the lanes at two. The failing case takes a credit
+# in every cycle without an issue, which slows the conflicting arm past its 16 cycles a pose.
+.PHONY: bench-two-spheres bench-two-spheres-bad
+bench-two-spheres:
+	scripts/bench_two_spheres.sh --out build/bench_two_spheres
+
+bench-two-spheres-bad:
+	mkdir -p build
+	scripts/bench_two_spheres.sh --out build/bench_two_spheres_bad --only conflicts \
+	  --patch tests/cases/credits_taken_when_idle.patch > build/bench_two_spheres_bad.log; test $$? -eq 1
+	grep -q "FAIL +test=conflicts: BENCH FAIL conflict_cycles_per_pose is .* more than 16.0" \
+	  build/bench_two_spheres_bad.log
 
 # TEST CASES
 # The generated files are committed; this target writes them again from the reference model.

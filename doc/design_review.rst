@@ -31,7 +31,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - Four conflict cycles fill a four-entry grant queue that stalls nothing, and the next lookups have no room; counting in-flight lookups at issue instead gives 4 lookups in 6 cycles.
      - medium
      - Credits count every lookup between issue and grant, and the queue is at least as deep as that loop.
-     - bench run ``conflicts``, every pair conflicting; at one sphere a cycle there is no second lookup and the queue has one entry, so the case arises only with two spheres a cycle
+     - bench run ``conflicts``, every pair conflicting, with the lanes at two spheres a cycle (``make bench-two-spheres``); it fails above 16 cycles a pose, and the grant queue asserts that the lookups in flight never exceed its depth. At one sphere a cycle there is no second lookup and the queue has one entry
    * - DR-5
      - A 128-sphere model with counts 19, 19, 18, 18, 18, 18, 18 needs 65 pair words of 64.
      - medium

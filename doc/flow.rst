@@ -492,11 +492,12 @@ GDS check
 
 It prints the placements of each block and memory. On run T4's top it counted four lanes and 87 memories (64 ``fakeram_256x64``, 20 ``fakeregfile_64x64``, one ``fakeram7_64x256`` and two ``fakeram7_256x32``), all empty. ``gds-check-bad`` applies ``tests/cases/gds_lane_outline.py`` in memory, which cuts the lane cell to its outline and one M7 wire and puts a shape in one memory, and passes only if the check names all three faults.
 
-Power, IR drop and four-state simulation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power, IR drop and own simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These checks are described with their scripts. In short:
 
 - ``scripts/power_activity.sh`` runs the testbench on both levels' final netlists and dumps the full-load, idle and one-lane windows. ``scripts/power_figures.tcl`` gives the standard-cell power of each window at the typical corner and the memories' power from their enable duty, and fails on either power budget, on a memory enabled while idle and on memories of two lanes enabled at once with one lane busy.
 - ``scripts/ir_maps.tcl`` solves the static drop of each level at full load, scales it to 1.25 times full load and holds each level to its share of the limit. The top is fed from ``bumps.txt``, and a bump that lands on no wire of its net fails. ``tests/cases/bumps_one_corner.txt`` feeds the top from one bump of each net in the south-west corner.
+- ``scripts/bench_two_spheres.sh`` builds the testbench with Verilator on a copy of the RTL whose lanes take two spheres a cycle, runs every run that ``design.json`` lists and fails on a failed run or assertion. The long process of the testbench takes many minutes to compile with optimization, so the model is compiled without it. ``tests/cases/credits_taken_when_idle.patch`` takes a credit in every cycle without an issue, and ``bench-two-spheres-bad`` passes only if ``conflicts`` then fails on its rate.
 - ``scripts/four_state.sh`` runs Icarus on the RTL, or on the final netlists (``four-state-final``), and fails when a control output is unknown after reset. Its copies of the cell and memory models change flop and memory outputs 10 ps after the clock, because with zero delay a flop behind a longer clock tree took the value that its launching flop had just written. ``tests/cases/four_state_unreset_valid.patch`` takes the reset off the result port's held flag.

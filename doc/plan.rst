@@ -185,7 +185,7 @@ Spheres are stored densely, sphere i in memory i mod 2 at word i/2, with a read 
 Bank choice and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trilinear lookup needs one voxel of each of the eight parity classes. Within a class, one bit of the word index chooses between the class's two macros, and we take Z[0] (bit 1 of the voxel's z). The four classes of one z parity then share one bank bit, so two lookups miss each other only when both of their bank bits differ. Spheres that are close together in z share a bank, so the conflict rate depends on the arm's shape. On a representative serial arm of 64 spheres (2,000 poses at random joint angles within the joint limits, 64,000 pairs, ``python3 model/make_cases.py --bank-conflicts``) every pair conflicts, and the 128-sphere arm does the same. Consecutive spheres of a link lie less than a voxel apart, so their two 2x2x2 lookups share a voxel and so a macro, whatever single bank bit is chosen. Such an arm runs at 16 cycles a pose even with two spheres a cycle, which the testbench's ``conflicts`` run measures. Only an arm whose pairs are staggered by two voxels in z reaches 8. Pairing sphere k with sphere k + n/2 of the same link would bring the rate to about 74%, but needs another sphere order.
+A trilinear lookup needs one voxel of each of the eight parity classes. Within a class, one bit of the word index chooses between the class's two macros, and we take Z[0] (bit 1 of the voxel's z). The four classes of one z parity then share one bank bit, so two lookups miss each other only when both of their bank bits differ. Spheres that are close together in z share a bank, so the conflict rate depends on the arm's shape. On a representative serial arm of 64 spheres (2,000 poses at random joint angles within the joint limits, 64,000 pairs, ``python3 model/make_cases.py --bank-conflicts``) every pair conflicts, and the 128-sphere arm does the same. Consecutive spheres of a link lie less than a voxel apart, so their two 2x2x2 lookups share a voxel and so a macro, whatever single bank bit is chosen. Such an arm runs at 16 cycles a pose even with two spheres a cycle, and the testbench's ``conflicts`` run fails above that rate. Only an arm whose pairs are staggered by two voxels in z reaches 8. Pairing sphere k with sphere k + n/2 of the same link would bring the rate to about 74%, but needs another sphere order.
 
 This rate is the second reason for one sphere a cycle: on a representative arm the second lookup pipe gains nothing, and at one lookup a cycle there is no conflict at all.
 
@@ -322,7 +322,7 @@ The testbench drives the AXI4-Lite master on its own 500 MHz clock and gives the
 The runs, selected with ``+test`` and ``+seed``:
 
 - ``workload``: a sustained batch of collision-free edges with a 64-sphere planar arm whose pairs never share a grid macro. It prints ``FIGURE cycles_per_pose`` and is the power workload, with idle and one-lane windows in ``idle_wake``.
-- ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose``.
+- ``conflicts``: every pair conflicts; prints ``FIGURE conflict_cycles_per_pose`` and fails above 16 cycles a pose, since each conflict may hold the later lookup for one cycle only.
 - ``collisions``: collisions on first and last samples, all tags in flight, tag reuse, the cancel latency (an edge that collides only at its first sample must finish within 40 cycles of the same sample sent alone), and every lane colliding at once. On the pocket grid, with quarter-turn poses that put a chosen sphere into the pocket, it also sweeps a cancel across the first frame of the next edge, meets that frame with the cancel in every pose slot of every lane, runs two edges in two lanes until they collide in the same cycle, and brings the first collisions of four edges to the four lanes in one cycle and of a fifth edge one cycle later.
 - ``model128``: 128 spheres with odd link counts.
 - ``enable``: held edges before ENABLE, every register and strobe, STATUS and the MODEL_ERROR boundary.
@@ -331,6 +331,8 @@ The runs, selected with ``+test`` and ``+seed``:
 - ``backpressure``: random stalls on every port and a full result buffer.
 - ``resets`` (two seeds): each reset alone and both together at the 16-cycle minimum, in mid-traffic, in each cycle of a register write crossing into the core, with an access on every port in the first cycle after.
 - ``special``: sample counts 0 and 33 to 63, a sphere on every clamp limit of every axis, turned poses whose sphere lands on a rounding boundary of ``rnd14`` in each row, and a register write answered under full edge traffic.
+
+The lanes are built at one sphere a cycle, and sign-off runs the testbench on that build alone, so the credits, the grant queue and the second lookup pipe are not elaborated there. ``make bench-two-spheres`` (``scripts/bench_two_spheres.sh``) therefore runs every run of the testbench again on a copy of the RTL whose lanes take two spheres a cycle. Each run must pass, and the grant queue's assertion that the lookups in flight never exceed its depth is checked as well. CI runs it.
 
 The seven-cycle cancel is held inside the design by assertions in the lane and the top, which the testbench's runs exercise. Verilator is a two-state simulator, so the testbench's checks for unknown outputs cannot fire in these runs.
 

@@ -1502,7 +1502,7 @@ module edge_validator_tb;
     axil_write(CONTROL, 1);
   endtask
 
-  task automatic report_rate(string name, int skip_first, int skip_last, int poses_per_result);
+  task automatic report_rate(string name, int skip_first, int skip_last, int poses_per_result, real limit = 0.0);
     int first;
     int last;
     real rate;
@@ -1516,6 +1516,8 @@ module edge_validator_tb;
     $display("FIGURE %s %0.3f", name, rate);
     $display("FIGURE %s_start_ns %0.1f", name, result_times[first]);
     $display("FIGURE %s_end_ns %0.1f", name, result_times[last]);
+    if (limit > 0.0 && rate > limit)
+      fail($sformatf("%s is %0.3f cycles a pose, more than %0.1f", name, rate, limit));
   endtask
 
   // RUNS
@@ -1535,7 +1537,9 @@ module edge_validator_tb;
     result_times.delete();
     send_list(SET_CONFLICT, select(WORLD_CONFLICT, KIND_FREE_FULL));
     wait_results(40000);
-    report_rate("conflict_cycles_per_pose", 3, 2, 32);
+    // Each conflict holds the later lookup for exactly one cycle, so every lane grants one lookup a cycle at either
+    // setting of SPHERES_PER_CYCLE: 64 cycles a pose in each of four lanes.
+    report_rate("conflict_cycles_per_pose", 3, 2, 32, 16.0);
     send_list(SET_CONFLICT, select(WORLD_CONFLICT, KIND_COLLIDING));
     wait_results(20000);
   endtask

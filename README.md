@@ -50,9 +50,9 @@ Closed so far:
 - the lane's whole sign-off from a clean checkout by `make signoff` (runs L7 and L8, SIGNOFF PASS),
 - the specification and review table, the reference model, the full-size RTL of both levels, the testbench with full line and branch coverage, and constraints for both modes at both levels,
 - scan insertion and stitching, each level's own clock tree, routing to GDS at both levels, and the top's bump mesh,
-- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, and the four-state simulation).
+- the project's own checks, each with a failing case (floorplan and placement checks, scan shift simulation, flat timing, clock insertion and skew, SLVT share, the three power figures with the memory enable checks, IR maps, the four-state simulation, and the testbench at two spheres a cycle).
 
-CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
+CI runs sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the testbench with the lanes at two spheres a cycle, the lane's flow through placement with its checks, the early sign-off of both levels, and the failing cases of the floorplan and placement checks.
 
 Open, each with its row in the sign-off pending list:
 
@@ -92,7 +92,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the four-state simulation, the lane's flow through placement with its checks and failing cases, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of the lock, design, bench, coverage and mutants, the four-state simulation, the testbench at two spheres a cycle, the lane's flow through placement with its checks and failing cases, and the early sign-off of both levels |
 | `make lane-place`, `make top-place` | the flow of one level through placement |
 | `make lane-route`, `make top-route` | the flow of one level to GDS |
 | `make views` (`lane-views`, `top-views`) | the hand-off views of both levels in `build/views/`: LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, with the GDS check |
