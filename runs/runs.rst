@@ -553,3 +553,29 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 router markers after the first route (61 min) and after the ECO
      - ``top_route_28.rst``
+   * - L10
+     - lane
+     - cancel mask (RTL of ``f8812ac``), flow of ``8727d56``
+     - rebuilt by ``make -j3 NUM_THREADS=12 top-place lane-views``; sign-off by ``make lane-signoff``: SIGNOFF PASS,
+       every figure equal to L9's
+     - 26,211 (sign-off)
+     - 3,978.1 um2 of cells (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 after the ECO; sign-off drc passes
+     - ``top_route_29.rst``
+   * - T29
+     - top
+     - cancel mask (RTL of ``f8812ac``), flow of ``8727d56``
+     - T25's synthesis and placement repeated by make; tree, repair, global route, detailed route and ECO by ``make
+       -j2 NUM_THREADS=12 top-route``; the ECO's detailed route was running at landing, no sign-off
+     - 50,676 (T25's synthesis)
+     - not measured
+     - -18.7 at global route (merged estimate), -46.8 routed before the ECO
+     - -36.5 at global route
+     - +12.9 at global route; -35.6 at FF routed before the ECO, 210 endpoints
+     - 0
+     - 0 router markers after the first route (2 h 3 min)
+     - ``top_route_29.rst``
