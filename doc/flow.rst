@@ -380,7 +380,7 @@ The lane runs two rounds and the top one. Each round's detailed route walks the 
 - Slew, capacitance and fanout (top, ``eco_repair_design``), by the resizer's ``repair_design`` on placement estimates, since on extracted wires alone it buffers almost nothing.
 - Slew over 90% of the library's limit, by sizing up the driver.
 - Setup under 20 ps (top, ``eco_repair_setup``). The cells of each such path are sized up a step at a time from the endpoint back while the endpoint gains. The sizing is shared with the global route stage (``flow/sizing.tcl``).
-- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps. Where a cell at the pin breaks setup or slew, the cell goes to the first input back along the worst hold path whose own setup slack covers it. On run T26 three of the sine table's address inputs were left 10.5 ps under hold at FF, since a cell at the pin broke setup or slew. The top holds the lanes' data inputs to 20 ps and allows two cells in line there, since the lanes' views read hold at their inputs about 10 ps better than flat timing (run T19 at FF: lane 0's frame data at -22.7 ps in sign-off and in the stage, -33.2 ps flat). A delay cell that takes a lane input over the lanes' 100 ps slew limit is taken back as one that breaks setup is (``eco_block_slew_limit``), since on run T22 sign-off found 14 lane inputs over that limit behind the round's delay cells, worst 140.2 ps.
+- Hold under 10 ps at any corner, by the smallest delay cell (``hold_cells``) at the endpoint's pin that meets the margin while setup stays above 20 ps. At the top (``eco_hold_upstream_first``), where an input back along the worst hold path has more setup slack than the endpoint by the setup margin, the cell goes first to the input with the most, since it carries the fewest of the paths that the cell must not slow. On run T29 a cell at the sine table's address pins broke the read address's setup (95 to 110 ps there), while the configuration write's own gate input on the same hold path had 625 ps. Every endpoint's path is listed before the first cell, since walking a path after a cell was taken back stopped OpenSTA on a stale pin. After the electrical repair the stage times every net that a delay cell splits on the placement estimate, so a cell's gain on the hold path is counted from the slack read just ahead of it. The top holds the lanes' data inputs (``eco_block_cells``) to 20 ps and allows two cells in line there, since the lanes' views read hold at their inputs about 10 ps better than flat timing (run T19 at FF: lane 0's frame data at -22.7 ps in sign-off and in the stage, -33.2 ps flat). The memories, which the database also counts as blocks, keep the 10 ps margin. A delay cell that takes a lane input over the lanes' 100 ps slew limit is taken back as one that breaks setup is (``eco_block_slew_limit``), since on run T22 sign-off found 14 lane inputs over that limit behind the round's delay cells, worst 140.2 ps.
 
 The changed cells are then placed with every other cell locked, every net on a changed cell, on a cell within 0.5 um of one or on a risen memory loses its wires, and the incremental global route gives them guides. The neighbours' nets are routed again because on run T20's first attempt the router stopped in its third pass (``DRT-1231``, a pin without access point) on two unchanged cells whose nets had kept their wires, after 1 h 10 min. Those two cells lie away from every changed cell, and the second attempt stopped on the same pins, so the neighbours did not help there. Should the router stop so, the stage routes every signal net again from its guides. On T20 that route ended with 631 markers, against 5 for T19's first route, so the fallback keeps a database but not a clean one (record of run T20). The nets whose pins stayed put get the global router's guides back before the route, since the route stage saves narrowed ones; with them the incremental route on T20's round still stopped in its third pass (record of run T21), so the top routes every signal net from its guides at once (``eco_route_whole``), which saves the hour before the stop. On run T22, from the clean make run, the incremental route stopped so on a third pin, and the whole route that followed in the same session left 762 markers, where the first route of the same die had left none. 608 of them lie between y = 200 and 240 um, where 722 of the round's 938 delay cells stand in the channel above the lanes, so the next step is to take the lanes' input hold out of the ECO into the tree stage's repair, where placement and the first route see it (record of the clean make run). The router keeps every net that has its wires in its first three passes and routes the others, but it visits the whole lane in each pass, so a round takes about as long as a routing run. The second round works on the first one's routed and extracted result. Extraction runs on a copy of the database in a session of its own (``flow/parasitics.tcl``), since ``extract_parasitics`` rewrites the wires in a form that the router then reads as broken (62,132 markers on the unchanged routed lane against 148).
 

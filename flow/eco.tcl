@@ -571,10 +571,19 @@ proc repair_setup {} {
 # corner while the endpoint keeps its setup margin, and a level may allow a second one in line
 # (eco_hold_cells_per_pin). The delay cells are freed for this alone.
 # A level with hardened blocks can hold their data inputs to a wider margin (eco_block_hold_margin), since the blocks'
-# timing views read hold there better than flat timing across the boundary.
+# timing views read hold there better than flat timing across the boundary. The database counts the memories as
+# blocks too, so a level that lists its hardened blocks in eco_block_cells gives only those the wider margin.
+proc hardened_block {pin} {
+  set master [[db_inst $pin] getMaster]
+  if {![$master isBlock]} {
+    return 0
+  }
+  return [expr {![info exists ::eco_block_cells] || [$master getName] in $::eco_block_cells}]
+}
+
 proc hold_margin {pin} {
   global eco_hold_margin
-  if {[info exists ::eco_block_hold_margin] && [[[db_inst $pin] getMaster] isBlock]} {
+  if {[info exists ::eco_block_hold_margin] && [hardened_block $pin]} {
     return $::eco_block_hold_margin
   }
   return $eco_hold_margin
@@ -583,14 +592,10 @@ proc hold_margin {pin} {
 # A hardened block's inputs have the slew limit of its views (eco_block_slew_limit), which a delay cell at the pin
 # can break: on run T22 the top's sign-off found 14 lane inputs over the lanes' 100 ps, worst 140.2 ps at
 # u_lane0/grid_write_data[105], behind this repair's delay cells. A cell that takes such a pin over the limit is
-# taken back, as one that breaks setup is. A level that lists its blocks in eco_block_slew_cells holds only those to
-# the limit, since the memories' views allow 227 ps.
+# taken back, as one that breaks setup is. The memories' views allow 227 ps, so a level that lists its blocks in
+# eco_block_cells holds only those to the limit.
 proc slew_breaks {pin} {
-  if {![info exists ::eco_block_slew_limit]} {
-    return 0
-  }
-  set master [[db_inst $pin] getMaster]
-  if {![$master isBlock] || ([info exists ::eco_block_slew_cells] && [$master getName] ni $::eco_block_slew_cells)} {
+  if {![info exists ::eco_block_slew_limit] || ![hardened_block $pin]} {
     return 0
   }
   return [expr {[get_property $pin slew_max] > $::eco_block_slew_limit}]
@@ -608,19 +613,47 @@ proc hold_cell_fault {pin floor} {
   return [join $faults ", "]
 }
 
-# A delay cell at the endpoint delays every path into it. Where that breaks setup, the cell goes to the first input
-# back along the worst hold path whose own setup slack covers it. On run T26 three of the sine table's address inputs
-# were left 10.5 ps under hold at FF, since a cell at the pin broke setup or slew.
-proc hold_upstream {pin margin} {
-  global hold_cells eco_setup_margin
-  set end [lindex [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+# A delay cell at the endpoint delays every path into it. At a level that sets eco_hold_upstream_first, where an
+# input back along the worst hold path has more setup slack than the endpoint, by the setup margin, the cell goes there
+# first, to the input with the most, since it
+# carries the fewest of the paths that the cell must not slow. On run T29 a cell at the sine table's address pins
+# broke the read address's setup (95 to 110 ps there), while the configuration write's own gate input on the hold
+# path had 625 ps. Timing the path after such a cell was taken back stopped OpenSTA on a stale pin, so the step runs
+# ahead of the cells at the pin, on paths listed before the first cell. Split nets are timed on the placement
+# estimate after the electrical repair, so a cell's gain is counted from the slack read just ahead of it.
+proc hold_path {end} {
   set start [get_full_name [get_property $end startpoint]]
-  set need [expr {$margin - [get_property $pin slack_min]}]
+  set inputs {}
   foreach input [lrange [[$end path] pins] 1 end] {
     if {[get_full_name $input] eq $start} break
-    if {[get_property $input direction] ne "input" || [get_property $input slack_max] < $eco_setup_margin + $need} {
-      continue
+    if {[get_property $input direction] eq "input"} {
+      lappend inputs [get_full_name $input]
     }
+  }
+  return [list $start $inputs]
+}
+
+proc richest_input {path} {
+  set richest -1e30
+  foreach name [lindex $path 1] {
+    set richest [expr {max($richest, [get_property [get_pins $name] slack_max])}]
+  }
+  return $richest
+}
+
+proc hold_upstream {pin margin before path} {
+  global hold_cells eco_setup_margin
+  lassign $path start inputs
+  set need [expr {$margin - $before}]
+  set base [get_property $pin slack_min]
+  set candidates {}
+  foreach name $inputs {
+    set input [get_pins $name]
+    if {[get_property $input slack_max] < $eco_setup_margin + $need} continue
+    lappend candidates [list [get_property $input slack_max] $input]
+  }
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set input [lindex $candidate 1]
     insert_buffer -load_pins $input -buffer_cell [lindex $hold_cells 0] -location [pin_location $input] \
       -buffer_name eco_hold -net_name eco_hold_net
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
@@ -631,7 +664,7 @@ proc hold_upstream {pin margin} {
       continue
     }
     foreach master [lrange $hold_cells 1 end] {
-      if {[get_property $pin slack_min] >= $margin} break
+      if {[get_property $pin slack_min] - $base >= $need} break
       set slower [get_property $cell ref_name]
       replace_cell $cell $master
       if {[get_property $input slack_max] < $eco_setup_margin || [slew_breaks $input]} {
@@ -660,7 +693,7 @@ proc repair_hold {} {
   set pins {}
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $widest] {
-    dict set pins [get_full_name [get_property $end endpoint]] 1
+    dict set pins [get_full_name [get_property $end endpoint]] [hold_path $end]
   }
   foreach name [dict keys $pins] {
     set pin [get_pins $name]
@@ -671,9 +704,22 @@ proc repair_hold {} {
     set margin [hold_margin $pin]
     set before [get_property $pin slack_min]
     if {$before >= $margin} continue
+    set path [dict get $pins $name]
     set cells 0
     set upstream 0
-    while {$cells < $per_pin && [get_property $pin slack_min] < $margin} {
+    if {[info exists ::eco_hold_upstream_first] && $::eco_hold_upstream_first &&
+        [richest_input $path] > [get_property $pin slack_max] + $eco_setup_margin} {
+      set short 1
+      while {$upstream < $per_pin && $short} {
+        set input [hold_upstream $pin $margin [expr {$upstream ? [get_property $pin slack_min] : $before}] $path]
+        if {$input eq ""} break
+        puts [format "hold at %s: a delay cell at %s, on the hold path, where setup is wider than at the pin" \
+          [get_full_name $pin] [get_full_name $input]]
+        incr upstream
+        set short [expr {[get_property $pin slack_min] < $margin}]
+      }
+    }
+    while {!$upstream && $cells < $per_pin && [get_property $pin slack_min] < $margin} {
       insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [pin_location $pin] \
         -buffer_name eco_hold -net_name eco_hold_net
       set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -695,13 +741,6 @@ proc repair_hold {} {
       }
       mark_changed [sta::sta_to_db_inst $cell]
       incr cells
-    }
-    while {!$cells && $upstream < $per_pin && [get_property $pin slack_min] < $margin} {
-      set input [hold_upstream $pin $margin]
-      if {$input eq ""} break
-      puts [format "hold at %s: a delay cell at %s, on the hold path, since one at the pin breaks setup or slew" \
-        [get_full_name $pin] [get_full_name $input]]
-      incr upstream
     }
     if {!$cells && !$upstream} {
       puts [format "hold at %s: %.1f ps, left as it is, since a delay cell breaks setup or slew" [get_full_name $pin] \

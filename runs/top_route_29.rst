@@ -126,16 +126,38 @@ buffer and a ``BUFx24`` repeater on the long address wire. The pin has 109.9 ps 
 read address (``u_kinematics_engine.phase``). In the scratch session an ``HB1xp67``, the smallest delay cell, put at
 the pin took its setup from 109.9 to 53.4 ps and its hold from -11.9 to +0.8 ps (``addr_in[1]``: 94.1 to 38.5 ps and
 -3.2 to +8.7 ps), so the cell costs SS setup about four times what it gives FF hold. The ECO read the setup after
-its cell at -18.0 ps, and that difference was not traced. The input ``_56421_/A1`` on the same hold path carries only the
+its cell at -18.0 ps, on the placement estimate (below). The input ``_56421_/A1`` on the same hold path carries only the
 configuration write path and has 625.1 ps of setup, so a delay cell there would delay nothing that is tight.
 
 The ECO's step back along the hold path should have found that input, but it did not run for these four pins: the
-log has no line from it. The scratch session also showed that after a delay cell is put in and taken back, the
-merged net has no extracted parasitics, and the pin then read hold -29.7 ps and setup 130.7 ps against -11.9 ps and
-109.9 ps before. Why the step did not run was not found.
+log has no line from it. Two scratch sessions on the routed database and the ECO's extraction traced why. The first
+ran the ECO's hold step alone, and a first cell at each address pin held setup (hold 8.3 to 28.3 ps, setup 22.0 to
+39.7 ps). The second ran the round's steps in order (port gates, clock pins, electrical repair, slew, setup, hold),
+read 109.9 ps of setup at ``addr_in[3]`` after each of them, and then repeated the ECO's log exactly (the four cells
+taken back at -18.0, -0.6, -33.2 and -2.2 ps). The electrical repair estimates parasitics on placement before
+``repair_design``, so every net that a delay cell splits afterwards is timed on the placement estimate with the
+platform's wire values, and the long address wire then reads slower for setup and later for hold. After the
+take-back the pins read hold +23.8 to +31.8 ps against -11.9 to +0.2 ps before, over the 20 ps margin, so the step
+back was skipped. Called after a take-back, the step stopped OpenSTA twice, once on a stale edge and once on a stale
+pin, the second time with every path listed before the first cell.
 
 The memories also take the ECO's hold margin for hardened blocks (``eco_block_hold_margin``, 20 ps), which was meant
 for the lanes' views, since the database counts a memory as a block.
+
+The mend (``flow/eco.tcl``, ``flow/edge_validator/eco.tcl``):
+
+- At the top (``eco_hold_upstream_first``), where an input on an endpoint's worst hold path has more setup than the
+  endpoint by the 20 ps setup margin, the delay cell goes first to the input with the most setup. Every endpoint's
+  path is listed before the first cell. The cell's gain is counted from the slack read just ahead of it.
+- The hold margin and slew limit of hardened blocks apply only to the lanes (``eco_block_cells``), so the memories
+  keep the 10 ps margin.
+
+The second scratch session, run again with the mended procedures, put one cell (two at ``addr_in[0]``) ahead of each
+address pin's configuration gate input (``_56421_/A1`` for ``addr_in[3]``) and ended with the sine table's address at
+hold +1.7 to +21.5 ps and setup 94.1 to 177.4 ps (94.1 and 109.9 ps at ``addr_in[1]`` and ``addr_in[3]``, as
+before), on the session's estimate. It put 331 cells back along their paths in all and left no endpoint without a
+cell. The lane does not set ``eco_hold_upstream_first`` and never took
+a cell back (L10's ECO log), so its ECO is unchanged. The mended step has not yet run in an ECO with its route.
 
 What is open
 ------------
@@ -144,9 +166,8 @@ What is open
   checks and no sign-off. T26 stays the top's layout of record.
 - The top's insertion: the gate-level balancing on the mean leaves the kinematics engine's late leaves 40 to 55 ps
   over the top's mean. Its fix (balance the leaves under a gate first) has not been written.
-- The sine table's hold: the ECO's step back along the path, a hold margin of 10 ps for memories, and a slack read
-  that does not depend on parasitics lost by a take-back, none of them yet written.
-- The detailed route took twice T26's time on a design of the same size; the cause was not looked at.
+- The mended hold step runs next in an ECO of T29's routed database (the ECO stage alone).
+- The detailed route took twice T26's time on a design of the same size. The cause was not looked at.
 
 .. image:: images/top_route_t29.png
    :width: 100%

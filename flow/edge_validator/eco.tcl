@@ -7,8 +7,13 @@ set eco_hold_margin 10
 set eco_block_hold_margin 20
 set eco_hold_cells_per_pin 2
 set eco_block_slew_limit 100  ;# ps, the lanes' views' limit on their inputs
-set eco_block_slew_cells lane
+set eco_block_cells lane
 set eco_setup_margin 20
+
+# The sine table's address pins take the configuration write's hold path and the functional read address, whose
+# setup a delay cell at the pin breaks (run T29), so hold cells go first where setup is wider.
+set eco_hold_upstream_first 1
+
 set eco_slew_margin 0.1
 set eco_slew_limit 320   ;# ps, the cells' own limit at SS
 set eco_clock_slew_limit 55
