@@ -361,7 +361,7 @@ M1 carries the cells' pins and rails, and M8 and M9 carry power only. ``flow/glo
 
 Global routing runs ``pin_access`` and then ``global_route`` with 50 congestion iterations and a congestion report (``6_1_congestion.rpt``), and reports timing on the global routes' parasitics. The lane repairs nothing there: a second global route after repair, incremental or whole, had not finished after half an hour, so the tree stage's repair is its last before routing. The top names ``repair_after_global_route`` in its settings. It repairs setup and hold again on the global routes' parasitics, with ``scan_en`` freed as after the tree, and routes the changed nets incrementally. Its wires to the lanes and its wide selects came out up to 117 ps longer on global routes than placement had estimated (run T9). The top times its global routes with its own wire capacitance per layer (``layer_capacitance``), measured on run T17's extraction by ``scripts/layer_capacitance.py``, and keeps the platform's resistance. The broadcast buses run side by side on M6 at about 0.24 to 0.29 fF/um, against the platform's 0.176, and with the platform's figure the repair had left weak buffers on them that cost 172 ps once routed (record of run T19). The clock nets have fewer neighbours and extract lower: on run T22 the median clock net mostly on M6 read 0.147 fF/um, and the chain of the core gates' west branch 0.113 fF/um, so with the signal figure the top's branches came out up to 70 ps later on the global routes than routed, the trunk got a pad it did not need, and routed, lane 0's inputs missed hold by 21.0 ps at FF (+30.7 ps on the global routes). The top therefore also names ``clock_layer_capacitance``: every estimate on the global routes is made with both sets of figures, each written as SPEF, and ``scripts/spef_merge.py`` takes the clock nets' sections from the clock estimate into the signal one, which is read back at every corner. The lane trunk's nets (``clock_signal_like``) run beside the lanes' data buses, extract like them (0.25 fF/um) and keep the signal figure. A SPEF of the clock nets alone can't be read over the estimate, since reading one removes every other net's parasitics. After the repair, the worst paths are sized by steps as in the ECO (``global_route_sizing``, ``flow/sizing.tcl``), since on T22 the repair stopped 37.5 ps short of its 30 ps margin (record of runs T23 and T24). The top also sets ``route_by_resistance``, so its global routes choose layers by wire resistance on critical nets (``-resistance_aware``). On run T14's repaired placement the frame broadcast to lane 0 had been routed on thin lower metal, and the same design routed this way went from -106.8 to -21.7 ps, with no overflow, in about six minutes a route instead of one. The trunk's long nets then take the upper layers too, and on run T16's first global route the lanes' mean register arrival (the lane pin plus the lanes' internal latency from their slow view) was 538.5 ps against 581.0 ps for the top's own registers, which the tree stage had balanced. A level that sets ``balance_lane_trunk`` therefore adds ``BUFx4`` delay buffers ahead of the trunk's middle buffer on the first global routes, before the repair, until the two means are within half a stage (run T18: two buffers, 590.7 against 576.3 ps). It reads the arrivals with the derates lifted, as the tree stage does; with the derates, the top's registers read 14 ps later against the lanes' view latency (run T25).
 
-The top balances its branches before that step. The tree stage balances them on placement estimates, which differ from the routes branch by branch: on run T25 the root's west gates, which clock the grid and edge port registers, came out at 501 ps on the merged estimate against 590 ps for the lanes' register arrival, and the east third's memories at 490 ps, and routed, each branch lay within 25 ps of its estimate. A level that sets ``balance_branches`` pads each early branch until its registers' mean arrival, with the derates lifted, is within half a 25 ps stage of the lanes' register arrival: a register or memory branch by ``BUFx4`` ahead of its chain's head, a gate branch gate by gate ahead of each gate's clock pin. The repair that follows sees the later launches. ``insert_buffer`` needs the detailed placer to have run in the session, so ``detailed_placement`` runs first. Buffers made in the database instead left the repair with ``EST-0104`` (inconsistent parasitics state). The tree stage also sizes its buffers on placement estimates, on which the long wires of a gate's own tree look short: on run T25 a ``BUFx12f`` above ten leaves of the kinematics engine's largest gate drove 58.6 fF, its far leaf saw 132 ps of slew at SS once routed, and its eleven registers came last on the die, at up to 631 ps. A level that names ``clock_tree_slew_limit`` (top: 60 ps) sizes up, in up to three passes on the merged estimate, every buffer of the builder's trees, every leaf and driver of the tree stage's own small trees and every unit gate whose driven pins see more slew at SS than that; a cell at its largest size is listed with its slew. Sizing can't mend a long wire: on run T26 the kinematics engine's leaf 15 still saw 123.3 ps of slew over 37.6 ps of wire from its ``BUFx24`` parent once routed, and five registers at the far end of another of its leaves reached 66.7 ps at TT. Before the branches are balanced, the top therefore gives every load of the trees below the branches that lies more than 30 um (the builder's cluster diameter) from its driver, and sees more than 60 ps on the merged estimate, a repeater (``flow/edge_validator/clock_wires.tcl``). A buffer load gets a ``BUFx12f`` halfway along its wire. The far registers of a leaf get a copy of the leaf at their centre, driven from the leaf's input, so that they keep the leaf's depth; below a unit gate they get a ``BUFx12f`` under the gate instead, since a copy beside the gate would lose the gating. Once a cell's master has changed in the session, ``insert_buffer`` and the repair stop with ``EST-0104``, so this sizing comes last, after the repair and its incremental route. Each step edits the design between ``global_route -start_incremental`` and ``-end_incremental``. After the repair, the changed nets are routed incrementally, and the whole design is routed again only when overflow is left. A whole route also moves the nets that the repair left alone and, with layers chosen by resistance, put the nets that the repair had mended back on lower metal (run T15: +9.6 ps after the repair, -137.5 ps after the whole route). ``repair_antennas`` and ``check_antennas`` run last. The ASAP7 technology file has no antenna rules, so both find nothing as the kit stands.
+The top balances its branches before that step. The tree stage balances them on placement estimates, which differ from the routes branch by branch: on run T25 the root's west gates, which clock the grid and edge port registers, came out at 501 ps on the merged estimate against 590 ps for the lanes' register arrival, and the east third's memories at 490 ps, and routed, each branch lay within 25 ps of its estimate. A level that sets ``balance_branches`` balances each unit of a branch (a unit gate, or a register or memory branch at its chain's head) on the lanes' register arrival, with the derates lifted, in stages of 25 ps. The unit gets ``BUFx4`` pads ahead of its clock pin until its latest leaf lies within half a stage of that arrival, and each earlier leaf below it (a buffer that drives only registers and memories) is then padded ahead of its input up to the arrival, with at most four pads. A gate whose latest leaf is more than half a stage late loses that many of the pads stacked above its clock pin, while a chain, whose buffers also repeat its wire, is never cut here. Balanced on the mean, a gate's late leaves stayed up to 55 ps above the arrival (run T29). The repair that follows sees the later launches. ``insert_buffer`` needs the detailed placer to have run in the session, so ``detailed_placement`` runs first. Buffers made in the database instead left the repair with ``EST-0104`` (inconsistent parasitics state). The tree stage also sizes its buffers on placement estimates, on which the long wires of a gate's own tree look short: on run T25 a ``BUFx12f`` above ten leaves of the kinematics engine's largest gate drove 58.6 fF, its far leaf saw 132 ps of slew at SS once routed, and its eleven registers came last on the die, at up to 631 ps. A level that names ``clock_tree_slew_limit`` (top: 60 ps) sizes up, in up to three passes on the merged estimate, every buffer of the builder's trees, every leaf and driver of the tree stage's own small trees and every unit gate whose driven pins see more slew at SS than that; a cell at its largest size is listed with its slew. Sizing can't mend a long wire: on run T26 the kinematics engine's leaf 15 still saw 123.3 ps of slew over 37.6 ps of wire from its ``BUFx24`` parent once routed, and five registers at the far end of another of its leaves reached 66.7 ps at TT. Before the branches are balanced, the top therefore gives every load of the trees below the branches that lies more than 30 um (the builder's cluster diameter) from its driver, and sees more than 60 ps on the merged estimate, a repeater (``flow/edge_validator/clock_wires.tcl``). A buffer load gets a ``BUFx12f`` halfway along its wire. The far registers of a leaf get a copy of the leaf at their centre, driven from the leaf's input, so that they keep the leaf's depth; below a unit gate they get a ``BUFx12f`` under the gate instead, since a copy beside the gate would lose the gating. Once a cell's master has changed in the session, ``insert_buffer`` and the repair stop with ``EST-0104``, so this sizing comes last, after the repair and its incremental route. Each step edits the design between ``global_route -start_incremental`` and ``-end_incremental``. After the repair, the changed nets are routed incrementally, and the whole design is routed again only when overflow is left. A whole route also moves the nets that the repair left alone and, with layers chosen by resistance, put the nets that the repair had mended back on lower metal (run T15: +9.6 ps after the repair, -137.5 ps after the whole route). ``repair_antennas`` and ``check_antennas`` run last. The ASAP7 technology file has no antenna rules, so both find nothing as the kit stands.
 
 ``flow/detail_route.tcl`` runs ``detailed_route`` on the guides for ``route_iterations`` passes (6 in the lane, 16 at the top) and writes the violations that remain to ``6_2_route_drc.rpt``. The lane's later passes removed few markers each, so the count left is for the sign-off routing check to report. The top's router used to stop after five passes with a few markers left (12 on run T17, 5 on run T19, among them a short to VDD that failed LVS), while its fifth pass took about a minute. Routing the finished database again to clear them costs a walk over the whole die (on T19, pin access for 30 minutes and then a tenth of the first pass in 10 more, at four threads beside sign-off), so the top now runs its later passes in the first route.
 

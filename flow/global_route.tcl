@@ -109,11 +109,9 @@ report_worst_slack -min -digits 1
 # The tree stage balances its branches on placement estimates, which differ from the routes branch by branch: on run
 # T25 the root's west gates, which clock the grid and edge port registers, came out at 501 ps on the merged estimate
 # against 590 ps for the lanes' registers, and the memories of the east third at 490 ps; routed, each branch lay
-# within 25 ps of its estimate. A level that sets balance_branches pads each early branch of the top here, before
-# the repair, until its registers' mean arrival is within half a stage of the lanes' mean register arrival: a register
-# or memory branch by delay buffers ahead of its chain's head, a gate branch gate by gate ahead of each gate's clock
-# pin, as the tree stage pads them. The repair that follows then sees the later launches. Arrivals are read with the
-# derates lifted, as in the tree stage.
+# within 25 ps of its estimate. A level that sets balance_branches balances the top's branches and leaves here, before
+# the repair, on the lanes' mean register arrival (balance_branches below). The repair that follows then sees the
+# later launches. Arrivals are read with the derates lifted, as in the tree stage.
 proc lane_latency {} {
   set view [open build/lane/lane_slow.lib]
   set text [read $view]
@@ -225,31 +223,88 @@ proc size_clock_tree {limit} {
   }
 }
 
+# Sinks below a net, grouped by the cell that drives them, with the leaf buffers among those cells: a buffer whose
+# loads are all sinks.
+proc leaf_groups {net} {
+  set groups {}
+  set cells {}
+  foreach pin [clock_sinks $net] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend groups [get_full_name $driver] $pin
+    dict set cells [get_full_name $driver] $driver
+  }
+  set leaves {}
+  dict for {driver pins} $groups {
+    set cell [dict get $cells $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    set loads [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]
+    if {[llength $loads] == [llength $pins]} {
+      lappend leaves $driver [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+  return [list $groups $leaves]
+}
+
+# Delay buffers stacked ahead of a unit gate's clock pin by the tree stage or an earlier pass, nearest the gate first
+proc remove_gate_pads {pin count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![regexp {^clock_(pad_|branch_pad)} [get_full_name $driver]] ||
+        [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    remove_buffers $driver
+    set after [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[get_full_name $after] eq [get_full_name $driver]} {
+      error "branches: [get_full_name $driver] was not removed"
+    }
+    incr removed
+  }
+  return $removed
+}
+
+proc insert_pads {pin count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] \
+    getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -load_pins $pin -buffer_cell $::clock_delay_buffer -location $location \
+      -buffer_name clock_branch_pad -net_name clock_branch_pad_net
+    set pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output"]] -filter "direction == input"]
+  }
+}
+
+# Each unit (a gate, or a register or memory branch at its chain's head) is delayed until its latest leaf lies within
+# half a stage of the target, and its earlier leaves are then padded up to the target. Balanced on the mean, a gate's
+# late leaves stayed up to 55 ps above the target (run T29). A gate whose latest leaf is more than half a stage late
+# loses pads from above its clock pin, and a chain is never cut here.
 proc balance_branches {} {
-  global clock_delay_buffer
   set stage 25.0   ;# ps, a BUFx4 beside the next one at SS
+  set leaf_pad_limit 4
   set latency [lane_latency]
   set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "name == clk"]
   if {[llength $lane_pins] != 4} {
     error "branches: expected 4 lane clock pins"
   }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   detailed_placement
   for {set pass 1} {$pass <= 2} {incr pass} {
     unset_timing_derate
     sta::worst_slack_cmd max
     set target [expr {[mean_arrival $lane_pins] + $latency}]
-    set pads {}
+
+    # UNITS AND THEIR LEAVES
+    set units {}
     foreach feed [get_cells clock_*_feed] {
       regexp {^clock_(.*)_feed$} [get_full_name $feed] -> name
       set feed_net [get_nets -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
       if {[string match *_gates_* $name]} {
         foreach gate [clock_sinks $feed_net 1] {
-          set pins [clock_sinks [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
-          if {![llength $pins]} continue
-          lappend pads [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] [mean_arrival $pins] \
-            "$name [get_full_name $gate]"
+          set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+          if {![llength [clock_sinks $net]]} continue
+          lappend units [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] $net "$name [get_full_name $gate]" 1
         }
       } else {
         # The chain's head is its buffer of the highest index, or the feed where the chain is empty.
@@ -260,37 +315,59 @@ proc balance_branches {} {
             lassign [list $cell $number] head index
           }
         }
-        set pins [clock_sinks $feed_net]
-        if {![llength $pins]} continue
-        lappend pads [get_pins -of_objects $head -filter "direction == input"] [mean_arrival $pins] $name
+        if {![llength [clock_sinks $feed_net]]} continue
+        lappend units [get_pins -of_objects $head -filter "direction == input"] $feed_net $name 0
       }
     }
-    set added 0
-    global_route -start_incremental
-    foreach {pin mean title} $pads {
-      set count [expr {int(floor(($target - $mean) / $stage + 0.5))}]
-      puts [format "branches, pass %d: %-44s mean %6.1f ps, target %6.1f ps, %d buffers" $pass $title $mean $target \
-        [expr {max($count, 0)}]]
+    set plans {}
+    foreach {pin net title gate} $units {
+      lassign [leaf_groups $net] groups leaves
+      set means [dict map {driver pins} $groups {mean_arrival $pins}]
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set count [expr {int(floor(($target - $latest) / $stage + 0.5))}]
       if {$count > 8} {
         error "branches: $count buffers asked for at $title, more than a routing difference explains"
       }
-      lassign [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] \
-        getAvgXY] found x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -load_pins $pin -buffer_cell $clock_delay_buffer -location $location \
-          -buffer_name clock_branch_pad -net_name clock_branch_pad_net
-        set pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
-          -filter "direction == output"]] -filter "direction == input"]
-        incr added
+      lappend plans $pin $title $gate $count $latest $means $leaves
+    }
+
+    # PADS
+    set added 0
+    set removed 0
+    global_route -start_incremental
+    foreach {pin title gate count latest means leaves} $plans {
+      set shift 0
+      if {$count > 0} {
+        insert_pads $pin $count
+        incr added $count
+        set shift $count
+      } elseif {$count < 0 && $gate} {
+        set shift [expr {-[remove_gate_pads $pin [expr {-$count}]]}]
+        incr removed [expr {-$shift}]
       }
+      set leaf_pads 0
+      foreach {leaf leaf_input} $leaves {
+        set mean [dict get $means $leaf]
+        set leaf_count [expr {int(floor(($target - $shift * $stage - $mean) / $stage + 0.5))}]
+        if {$leaf_count <= 0} continue
+        if {$leaf_count > $leaf_pad_limit} {
+          puts [format "branches, pass %d: leaf %s %.1f ps early, held to %d buffers" $pass $leaf \
+            [expr {$target - $shift * $stage - $mean}] $leaf_pad_limit]
+          set leaf_count $leaf_pad_limit
+        }
+        insert_pads $leaf_input $leaf_count
+        incr leaf_pads $leaf_count
+      }
+      incr added $leaf_pads
+      puts [format "branches, pass %d: %-44s latest leaf %6.1f ps of %d, target %6.1f ps, %+d buffers, %d below" \
+        $pass $title $latest [dict size $means] $target $shift $leaf_pads]
     }
     read_sdc constraints/${::level}_func.sdc
     set_propagated_clock [all_clocks]
-    puts "branches, pass $pass: $added buffers"
+    puts "branches, pass $pass: $added buffers added, $removed removed"
     detailed_placement
     global_route -end_incremental -allow_congestion {*}$::route_args
-    if {!$added} break
+    if {!$added && !$removed} break
     estimate_routes
   }
 }
