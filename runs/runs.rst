@@ -579,3 +579,29 @@ Every run of the flow, newest last. Placement runs use ideal clocks, so they hav
      - 0
      - 0 router markers after the first route (2 h 3 min)
      - ``top_route_29.rst``
+   * - L11
+     - lane
+     - cancel mask (RTL of ``f8812ac``), flow of ``f110a40``
+     - rebuilt on a new machine by ``make -j3 NUM_THREADS=12 top-place lane-views``; sign-off by ``make
+       lane-signoff``: SIGNOFF PASS, every figure equal to L10's
+     - 26,211 (sign-off)
+     - 3,978.1 um2 of cells (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 after the ECO; sign-off drc passes
+     - ``top_route_30.rst``
+   * - T30
+     - top
+     - cancel mask (RTL of ``f8812ac``), flow of ``d72a3bd``
+     - T25's synthesis and placement repeated by make; tree, repair and global route by ``make NUM_THREADS=14
+       top-route``; the detailed route was running at landing, no sign-off
+     - 50,683 (synthesis)
+     - not measured
+     - -17.3 at global route (merged estimate)
+     - -38.7 at global route
+     - +5.0 at global route
+     - 0
+     - not routed
+     - ``top_route_30.rst``

@@ -4,7 +4,7 @@ The edge validator is the block of a robot motion-planning accelerator that chec
 
 ![Routed lane, run L8](runs/images/lane_route_l8.png)
 
-**The design is not signed off.** The current layout is runs L8 (lane) and T26 (top). L8 was built by a clean `make signoff` of commit `00d9018` on a fresh clone (record `clean_make_2.rst`). That commit makes the result collector cancel every colliding edge in the cycle after its record reaches the top, through a 16-bit cancel mask to the lanes, the engine and the scheduler, so that collisions of several edges close together stop every lane within the seven cycles that the requirements fix. The lane signs off whole (SIGNOFF PASS, figures recorded). T26 is the top laid out again from the same synthesis and placement with the mended clock tree, global route and ECO of commit `7bbda4c`, by hand with make's stage commands (record `top_route_26.rst`). Its whole sign-off, by hand with make's command and `--record`, ends `SIGNOFF FAIL` with 25 checks passing, routing, DRC, LVS and IR among them: open on setup (-26.3 ps at SS), hold (-10.5 ps at FF) and slew, failing on clock pin slew (66.7 ps at TT against 60) and on the lane's report, which is older than the top's RTL change of `f8812ac`. The flow on main differs from T26's in the top's global route and ECO stages (repeaters on long clock wires, `flow/edge_validator/clock_wires.tcl`, and hold delay cells put first on the input of the hold path with the most setup, where that is wider than at the pin). Its runs T28 and T29 (records `top_route_28.rst` and `top_route_29.rst`, flows of `32ff941` and `8727d56`) have no sign-off, so T26 stays the layout of record and needs the flow of commit `2bca9a2`. The lane's sign-off by make on the current RTL passes with L8's figures (runs L9 and L10).
+**The design is not signed off.** The current layout is runs L8 (lane) and T26 (top). L8 was built by a clean `make signoff` of commit `00d9018` on a fresh clone (record `clean_make_2.rst`). That commit makes the result collector cancel every colliding edge in the cycle after its record reaches the top, through a 16-bit cancel mask to the lanes, the engine and the scheduler, so that collisions of several edges close together stop every lane within the seven cycles that the requirements fix. The lane signs off whole (SIGNOFF PASS, figures recorded). T26 is the top laid out again from the same synthesis and placement with the mended clock tree, global route and ECO of commit `7bbda4c`, by hand with make's stage commands (record `top_route_26.rst`). Its whole sign-off, by hand with make's command and `--record`, ends `SIGNOFF FAIL` with 25 checks passing, routing, DRC, LVS and IR among them: open on setup (-26.3 ps at SS), hold (-10.5 ps at FF) and slew, failing on clock pin slew (66.7 ps at TT against 60) and on the lane's report, which is older than the top's RTL change of `f8812ac`. The flow on main differs from T26's in the top's global route and ECO stages (repeaters on long clock wires, `flow/edge_validator/clock_wires.tcl`, each unit of a clock branch padded to its latest leaf with its earlier leaves padded up to the target, and hold delay cells put first on the input of the hold path with the most setup, where that is wider than at the pin). Its runs T28, T29 and T30 (records `top_route_28.rst`, `top_route_29.rst` and `top_route_30.rst`, flows of `32ff941`, `8727d56` and `d72a3bd`) have no sign-off, so T26 stays the layout of record and needs the flow of commit `2bca9a2`. The lane's sign-off by make on the current RTL passes with L8's figures (runs L9 to L11).
 
 The bench's step for the case (`719d026`) and the top's cancel check written lane by lane for Icarus (`f8812ac`), with which the top's synthesis gives exactly T25's netlist, change no layout. The figures of earlier layouts (runs L7, T22, T25 and before) are in their run records.
 
@@ -59,12 +59,12 @@ Open, each with its row in the sign-off pending list:
 - Top setup and hold. T26 reads -26.7 ps on the global routes (merged estimate), -48.9 ps routed before its ECO, -13.9 ps on the ECO's sizing and -26.3 ps after the round's whole route of the signal nets, on 19 endpoints in sign-off, the grid beat into lane 3 (record `top_route_26.rst`). The grid loader's beat gate now stands at the mean clock arrival, as port skew needs, and the ECO no longer pads a gate whose registers launch inside the block; the beat's wire across the strip to lane 3 is what is left. Hold misses by 10.5 ps at FF on 3 endpoints into the sine table's address. That path runs from the configuration clock's `memory_write_index` register to the sine table, whose clock is 60 ps later behind the east memories' branch pads and which asks for 50 ps of hold. A delay cell at the pin is taken back because it breaks the setup of the functional read address into the same pin (run T29's ECO log), while the configuration path's own input `_56421_/A1` has 625 ps of setup. The ECO on main now puts the cell there first; on T29's routed database its hold step alone, in a scratch session, left the sine table's address at +1.7 ps or more with its setup kept, but no ECO with its route has run it. A second ECO round (run T27) gained setup (-22.5 ps) and lost hold (-16.7 ps on 13 endpoints) and clock pin slew, so the top keeps one round.
 - Clock pin slew. Five registers of the kinematics engine at the far end of a `BUFx24` leaf reach 66.7 ps at TT against sign-off's 60 ps. That leaf (`clkbuf_leaf_20__47445_`) is a builder cluster of 20 registers spanning 124 um, against the 30 um cluster diameter. On run T29 the far registers' copy of the leaf brought every clock pin to 51.5 ps at SS and 46.3 ps at TT before the ECO.
 - Electrical. 5 pins over the slew limit at SS, the worst two lane 0 inputs (`u_lane0/frame_data[186]` at 113.3 ps, `u_lane0/frame_data[175]` at 108.0 ps against the lane views' 100 ps; T25: 10 pins, worst 115.4 ps).
-- Flat timing and insertion. Setup -22.9 ps at SS (TNS -86.7 ps), hold -10.5 ps at FF. Flat insertion on `clk` is 630.1 ps at SS against 595 ps (T22: 609.3 ps), set by the kinematics engine's leaf `clkbuf_leaf_15__47443_`, whose parent's wire gives it 123.3 ps of slew. The tree pads each unit gate until the mean of its registers meets the target, so a gate's late leaves stay above it (40 to 55 ps over the top's mean on T29's routed database); the skew passes at TT (83.2 ps) and FF (72.0 ps) and misses at SS (103.2 ps against 100).
+- Flat timing and insertion. Setup -22.9 ps at SS (TNS -86.7 ps), hold -10.5 ps at FF. Flat insertion on `clk` is 630.1 ps at SS against 595 ps (T22: 609.3 ps), set by the kinematics engine's leaf `clkbuf_leaf_15__47443_`, whose parent's wire gives it 123.3 ps of slew. T26's flow padded each unit gate until the mean of its registers met the target, so a gate's late leaves stayed above it (40 to 55 ps over the top's mean on T29's routed database). The global route stage on main pads each unit to its latest leaf and its earlier leaves up to the target, and on T30's global routes no unit's latest leaf read over 600.1 ps before the stage's second pass (estimate), but no routed figure of that flow exists yet. On T26 the skew passes at TT (83.2 ps) and FF (72.0 ps) and misses at SS (103.2 ps against 100).
 - Power. Sign-off reads 151.08 mW at TT against T25's 150.83 mW, and the own figures 4.3% idle and 26.2% with one lane against T25's 4.1% and 25.9% (budgets 15% and 40%): the clock tree's added pads and repeaters cost about 0.3 mW.
 - The loss between the global routes' estimate and the extraction (22 ps of setup on T26, about 40 ps on T25) is not traced.
 - Mutant survivors that no port shows are listed in the plan's Verification section.
 
-The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of runs T19, T20 and T21, of the first clean make run (L7, T22), of runs T23 and T24, of the second clean make run (L8, T25), of runs T26 and T27, of run T28, and of runs L10 and T29 give the causes and what was not done.
+The run records of runs T9 and T10, of runs T11 and T12, of T12's ECO and run T13, of T12's one-round ECO and run T14, of runs T15 to T18, of runs T19, T20 and T21, of the first clean make run (L7, T22), of runs T23 and T24, of the second clean make run (L8, T25), of runs T26 and T27, of run T28, of runs L10 and T29, and of runs L11 and T30 give the causes and what was not done.
 
 Release 1.0 has not been made. The second clean `make signoff` took 4 h 31 min from the start to the top's final database on this machine. The top does not sign off, so the run is no release.
 
