@@ -80,7 +80,8 @@ change. No pass checked the result of the second, so the estimate after it was n
        30 ps margin)
      - not recorded
 
-The detailed route started at 11:01. No routed figure, ECO, clock insertion or sign-off of T30 exists yet, and no
+The detailed route started at 11:01 at 14 threads. Its first pass ended at 11:31 with 21,495 violations, and its
+second was 60% through at 11:47. No routed figure, ECO, clock insertion or sign-off of T30 exists yet, and no
 picture was made of it: the picture of the global route database shows the outlines alone, and T29's routed picture
 remains the latest.
 
